@@ -1547,6 +1547,85 @@ module pse_tile_tb;
       random_packet(random_below(100) < 70 ? 1 + random_below(96) : 1 + random_below(2112));
     end
     drain(60000);
+    test_pattern_strobes();
+  endtask
+
+  // PATTERN STROBES
+  // Every mask byte has a bit set, so a wrong byte in any staged word changes some first offset.
+  function automatic logic [511:0] strobe_patterns();
+    logic [511:0] patterns;
+    logic [63:0]  mask;
+    for (int p = 0; p < PATTERNS; p++) begin
+      for (int j = 0; j < 8; j++) begin
+        mask[8*j +: 8] = 8'(random32()) | (8'h01 << random_below(8));
+      end
+      patterns[128*p +: 64] = random64();
+      patterns[128*p+64 +: 64] = mask;
+    end
+    return patterns;
+  endfunction
+
+  // After the key, one window per mask bit with that bit flipped, none of which may hit, then a window with every
+  // unmasked bit flipped, which must. A wrong value or mask bit in an engine moves the first offset.
+  task automatic probe_packet(logic [63:0] value, logic [63:0] mask, output int start, output int length);
+    logic [63:0] window;
+    int          position;
+    length = 16 + 8 * $countones(mask) + 8;
+    start = ring_allocate(length);
+    position = start + 16;
+    for (int b = 0; b < 64; b++) begin
+      if (mask[b]) begin
+        window = value ^ (64'h1 << b);
+        for (int j = 0; j < 8; j++) begin
+          pool[position + j] = window[8*j +: 8];
+        end
+        position += 8;
+      end
+    end
+    window = value ^ ~mask;
+    for (int j = 0; j < 8; j++) begin
+      pool[position + j] = window[8*j +: 8];
+    end
+    set_key(start, length, random_key());
+  endtask
+
+  // Each word is staged in two writes of complementary strobes, and the lanes that a write leaves out carry the
+  // inverse of the wanted bytes. The second pass swaps the strobes, so every lane of every word is left out of
+  // the last write once. Engine 0 alone answers reads, so every engine is checked through its scan.
+  task automatic test_pattern_strobes();
+    logic [511:0] patterns;
+    logic [31:0]  word;
+    logic [3:0]   strobe [16];
+    logic [3:0]   last;
+    int           start;
+    int           length;
+    sink_mode = 0;
+    source_gap_percent = 0;
+    foreach (strobe[w]) begin
+      strobe[w] = 4'(random32());
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      patterns = strobe_patterns();
+      for (int w = 0; w < 16; w++) begin
+        word = patterns[32*w +: 32];
+        last = (pass == 0) ? strobe[w] : ~strobe[w];
+        write_register(12'h100 + 12'(4 * w), merge_strobe(~word, word, ~last), ~last);
+        write_register(12'h100 + 12'(4 * w), merge_strobe(~word, word, last), last);
+      end
+      for (int w = 0; w < 16; w++) begin
+        check_register(12'h100 + 12'(4 * w));
+      end
+      commit_patterns(patterns);
+
+      // One copy of each probe per engine
+      for (int p = 0; p < PATTERNS; p++) begin
+        probe_packet(patterns[128*p +: 64], patterns[128*p+64 +: 64], start, length);
+        repeat (ENGINES) begin
+          queue_packet(start, length, -1);
+        end
+      end
+      drain(20000);
+    end
   endtask
 
   task automatic test_registers();
