@@ -146,10 +146,19 @@ $(PD_LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.
 	$(PD_TCL) flow/pd/route.tcl $(PD_CHECK)
 	grep -E '^Total  |violations' $(PD_LOG) | tail -n 4
 
+# ECO
+# Repair on the parasitics extracted from the routed database, then the router again on the nets that changed.
+$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): LEVEL = $*
+$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/pd/eco.tcl flow/pd/%.cfg.tcl \
+  flow/sdc/%.sdc $(PD_BACKEND)
+	$(PD_TCL) flow/pd/eco.tcl $(PD_CHECK)
+	grep '^eco ' $(PD_LOG)
+
 # FINISH
 # Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS.
 $(PD_LEVELS:%=$(BUILD)/%/6_final.odb): LEVEL = $*
-$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/pd/finish.tcl flow/pd/%.cfg.tcl \
+$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): private PD_ENV += FINISH_DB=$(BUILD)/$(LEVEL)/5_2_eco.odb
+$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): $(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_eco.odb flow/pd/finish.tcl flow/pd/%.cfg.tcl \
   flow/sdc/%.sdc $(PD_BACKEND)
 	$(PD_TCL) flow/pd/finish.tcl $(PD_CHECK)
 	head -n 4 $(@D)/6_final.rpt
@@ -177,11 +186,12 @@ $(PD_LEVELS:%=runs/img/%_route.png): runs/img/%_route.png: $(BUILD)/%/6_final.od
 	  > $(BUILD)/$*/logs/image_route.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/image_route.log; exit 1; }
 
 # BACK-END TARGETS
-.PHONY: cts-engine route-engine final-engine gds-engine final-views-engine backend-engine
-.PHONY: cts-table route-table final-table gds-table final-views-table backend-table
+.PHONY: cts-engine route-engine eco-engine final-engine gds-engine final-views-engine backend-engine
+.PHONY: cts-table route-table eco-table final-table gds-table final-views-table backend-table
 
 cts-engine: $(BUILD)/pse_engine/4_cts.odb
 route-engine: $(BUILD)/pse_engine/5_route.odb
+eco-engine: $(BUILD)/pse_engine/5_2_eco.odb
 final-engine: $(BUILD)/pse_engine/6_final.odb
 gds-engine: $(BUILD)/pse_engine/6_final.gds
 final-views-engine: $(foreach corner,SS TT FF,$(BUILD)/pse_engine/6_final_$(corner).lib)
@@ -189,6 +199,7 @@ backend-engine: gds-engine final-views-engine runs/img/pse_engine_route.png
 
 cts-table: $(BUILD)/pse_table/4_cts.odb
 route-table: $(BUILD)/pse_table/5_route.odb
+eco-table: $(BUILD)/pse_table/5_2_eco.odb
 final-table: $(BUILD)/pse_table/6_final.odb
 gds-table: $(BUILD)/pse_table/6_final.gds
 final-views-table: $(foreach corner,SS TT FF,$(BUILD)/pse_table/6_final_$(corner).lib)

@@ -49,3 +49,47 @@ power                         13.4 mW              13.4 mW
 ============================  ===================  ===================
 
 Not run here: the table and the top, whose layouts are not final.
+
+Run after the ECO
+-----------------
+
+``signoff run signoff/pse_engine.toml --out build/signoff/pse_engine`` was run
+again on the engine after the ECO stage (``5_2_eco.odb`` through fill to
+``6_final.odb``, its GDS and views; the run record of the engine ECO has the
+details), with the flow changes not yet committed. It ended SIGNOFF FAIL
+with 24 checks passed. Four checks failed:
+
+===============  ==============================================================
+check            what failed
+===============  ==============================================================
+routing          only the pending row of the two M4 markers, under which
+                 nothing fails now
+electrical       the pending row of the ``scan_out`` buffers, under which
+                 nothing fails now, and slew in both modes: 159 pins at SS,
+                 135 at TT and FF (worst ``_43280_/A`` 0.723 ns at SS)
+slack            the pending setup row, under which nothing fails now, and
+                 hold at FF in both modes: -2.6 ps on one scan hop
+record           setup slack moved from -0.038 ns to +0.002 ns
+===============  ==============================================================
+
+::
+
+   fail slew/func/SS: 159 pins over; worst _43280_/A 0.7234 ns (at most 0.32)
+   fail hold/func/FF: -0.002627 ns (at least 0), u_pattern_regs.pending[375]$_SDFF_PP0_/QN to pattern_value[38]$_SDFF_PP0_/SI; 1 of 7621 endpoints miss
+   fail setup_slack_ns: 0.002178, recorded as -0.037926 (within 0.02)
+
+The slew misses now sit mostly behind buffers that the ECO's own
+``repair_design`` inserted without parasitics on the nets it made. The
+hold miss is a new endpoint, not the one on the open list.
+
+=====================  ===============  ===============
+figure                 first run        after the ECO
+=====================  ===============  ===============
+checks passed          24               24
+setup slack, SS        -37.9 ps         +2.2 ps
+hold slack, FF         -9.0 ps          -2.6 ps
+slew pins, SS          227              159
+router markers         2                0
+wire length            308,555 um       312,490 um
+power                  13.4 mW          13.4 mW
+=====================  ===============  ===============

@@ -1,5 +1,5 @@
 source flow/pd/setup.tcl
-read_db $build_dir/5_route.odb
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build_dir/5_2_eco.odb"}]
 set ::clock_tree_built 1
 source flow/pd/corners.tcl
 source flow/pd/report.tcl
@@ -24,6 +24,9 @@ write_spef $build_dir/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# The port budgets count from the mean clock arrival that the SDC takes as it is read, so it is read again on
+# the SPEF, as sign-off does.
+read_sdc $::env(SDC)
 
 # FINAL REPORTS
 set report [open $build_dir/6_final.rpt w]

@@ -51,3 +51,16 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.856 offset 1.176}
 set place_density 0.45
 set max_routing_layer M5
 set min_routing_layer M2
+
+# ECO
+# The two SRAMs were stacked with no gap, which leaves the upper one's rd_out[0] pin 48 nm from the lower one's M4
+# obstruction, against the 72 nm that the technology LEF asks next to a wide shape. No route to that pin can be
+# clean, so the upper SRAM moves up by one M4 pitch.
+set eco_rounds 1
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_buffer_cell BUFx2_ASAP7_75t_L
+set eco_macro_moves {{{g_buffer\[0\].u_sram.u_macro} 0 0.048}}
+# The first ECO route stopped in its third pass with DRT-1231 on this pin of an untouched net, so that net is
+# routed again from the start.
+set eco_reroute_pins {{u_scan.u_shift_align.candidate\[95\]$_DFF_P_/SI}}

@@ -1,0 +1,401 @@
+source flow/pd/setup.tcl
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+source flow/pd/corners.tcl
+set_false_path -from [get_ports scan_en]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach {name value} {eco_rounds 1 eco_setup_margin 10 eco_hold_margin 10 eco_buffer_cell BUFx2_ASAP7_75t_L
+  eco_macro_moves {} eco_reroute_pins {}} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+# EXTRACTED TIMING
+# extract_parasitics rewrites the wires of the database it runs on and drops the router's patches (51,323 on the
+# engine), which the router then reads as markers. Each database is therefore extracted in a session of its own.
+# The port budgets count from the mean clock arrival, which the SDC takes when it is read, so it is read again
+# once the SPEF is in. Read before, the inputs were timed 10 ps early at SS.
+proc extracted_timing {database spef} {
+  global platform_dir
+  exec openroad -no_init -no_splash << "read_db $database
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+" >@ stdout 2>@ stderr
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC)
+  set_false_path -from [get_ports scan_en]
+}
+
+proc count_violators {check corner} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -corner $corner
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+proc count_failing {delay corner} {
+  return [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1]]
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} {
+    return n/a
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc eco_summary {tag drc_file} {
+  global build_dir
+  set line [format "eco %-8s setup_SS %6.1f ps tns_SS %8.1f ps setup_fails %3d hold_FF %6.1f ps hold_fails %3d" \
+    $tag [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [count_failing max SS] [expr {[sta::worst_slack_cmd min] * 1e12}] [count_failing min FF]]
+  append line [format " slew_SS %3d slew_FF %3d cap_SS %3d drc %s" [count_violators -max_slew SS] \
+    [count_violators -max_slew FF] [count_violators -max_capacitance SS] [drc_count $drc_file]]
+  puts $line
+  set report [open $build_dir/5_2_eco.rpt a]
+  puts $report $line
+  close $report
+}
+
+# NETLIST SNAPSHOT
+# Cells that keep their master and place are locked while the new ones are legalized, and every net whose pins
+# changed or moved loses its wires.
+proc snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+proc changed_cells {cells} {
+  global block
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $cells $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# HOLD CELLS ON SETUP PATHS
+# Input paths carry the delay cells that the SDC's 30 ps hold margin asked for, and at SS these can cost more
+# than the setup margin. Such a cell becomes a plain buffer while the hold slack through its output, less its
+# whole delay at FF, stays above the hold margin. Removing the cell would save more, but remove_buffers on a
+# routed net stops the incremental global route (GRT-0703).
+proc trim_hold_cells {setup_margin hold_margin buffer_cell} {
+  set chains {}
+  foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin -group_path_count 10000 \
+    -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match HB* [get_property $cell ref_name]]} {
+        set cells [linsert $cells 0 [get_full_name $cell]]
+      }
+    }
+    if {$cells ne {}} {
+      lappend chains $cells
+    }
+  }
+
+  set swapped 0
+  foreach cells $chains {
+    foreach name $cells {
+      set remaining {}
+      foreach cell $cells {
+        if {[string match HB* [get_property [get_cells $cell] ref_name]]} {
+          lappend remaining $cell
+        }
+      }
+      if {$remaining eq {} || [get_property [get_pins [lindex $remaining 0]/Y] slack_max] >= $setup_margin} {
+        break
+      }
+      if {$name ni $remaining} {
+        continue
+      }
+      set output [get_pins $name/Y]
+      set input [get_pins $name/A]
+      set delay 0.0
+      foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+      }
+      if {[get_property $output slack_min] - $delay >= $hold_margin} {
+        replace_cell $name $buffer_cell
+        incr swapped
+      }
+    }
+  }
+  puts "hold cells swapped on setup paths: $swapped"
+}
+
+# PORT BUFFERS
+# Every output that no buffer or inverter drives gets a buffer of its own beside the port.
+proc buffer_outputs {buffer_cell} {
+  global block
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[regexp {^(BUF|INV)} $driver]} {
+      continue
+    }
+    set index [incr count]
+    while {[$block findInst port_buffer_$index] ne "NULL"} {
+      set index [incr count]
+    }
+    set inst [odb::dbInst_create $block $master port_buffer_$index]
+    set port_net [odb::dbNet_create $block port_net_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "port buffer [$inst getName] on [$bterm getName]"
+  }
+  puts "port buffers inserted: $count"
+}
+
+# MACRO MOVES
+# A macro moves with the supply vias that join its pins to the grid above it, so that no via is lost.
+proc move_macro {name dx dy} {
+  global block dbu
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no macro $name"
+  }
+  set dx [expr {round($dx * $dbu)}]
+  set dy [expr {round($dy * $dbu)}]
+  set box [$inst getBBox]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set center [$sbox getViaXY]
+        lassign $center x y
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] $shape
+        incr moved
+      }
+    }
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  set location [$inst getLocation]
+  $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
+  $inst setPlacementStatus $status
+  puts "moved $name by $dx $dy dbu with $moved supply vias"
+}
+
+# MARKED NETS
+# Nets that the router left with a marker are routed again from scratch.
+proc marked_nets {file} {
+  global block
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set channel [open $file]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {$name ni $nets} {
+      lappend nets $name
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# ROUNDS
+file delete $build_dir/5_2_eco.rpt
+set drc_file $build_dir/5_route_drc.rpt
+set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} 0.25
+extracted_timing $build_dir/5_route.odb $build_dir/5_2_eco.spef
+eco_summary before $drc_file
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign [snapshot] cells nets
+  set marked [marked_nets $drc_file]
+  global_route -start_incremental
+
+  # EDITS
+  if {$round == 1} {
+    foreach move $eco_macro_moves {
+      move_macro {*}$move
+    }
+  }
+  trim_hold_cells $eco_setup_margin $eco_hold_margin $eco_buffer_cell
+  repair_design -slew_margin 10 -cap_margin 10
+  buffer_outputs $eco_buffer_cell
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 25
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+
+  # LEGALIZE
+  set changed {}
+  foreach inst [changed_cells $cells] {
+    dict set changed [$inst getName] $inst
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {100 100}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells $name]} {
+      $inst setPlacementStatus [lindex [dict get $cells $name] 2]
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  # WIRES
+  set reroute {}
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute $name $net
+    }
+  }
+  foreach inst [changed_cells $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $reroute $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set reroute $name $net
+    }
+  }
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "round $round: [dict size $changed] cells changed, [dict size $reroute] nets to route again"
+
+  # ROUTE
+  # The router can stop with DRT-1231 on a pin of an untouched net that it tears up near the new wiring. That
+  # net loses its wires and gets a guide of its own, and the route starts again.
+  set drc_file $build_dir/5_2_eco_drc.rpt
+  set stuck $eco_reroute_pins
+  for {set attempt 1} {1} {incr attempt} {
+    if {$attempt > 1} {
+      global_route -start_incremental
+    }
+    foreach pin $stuck {
+      set iterm [$block findITerm $pin]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set reroute [$net getName] $net
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+    set command [list detailed_route -output_drc $drc_file -verbose 1]
+    if {![catch {tee -file $build_dir/logs/5_2_eco_route.log $command} message]} {
+      break
+    }
+    set channel [open $build_dir/logs/5_2_eco_route.log]
+    set stuck {}
+    foreach {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+)} [read $channel]] {
+      lappend stuck $pin
+    }
+    close $channel
+    if {$stuck eq {} || $attempt >= 3} {
+      error $message
+    }
+    puts "route attempt $attempt stopped on [join $stuck {, }]"
+  }
+  write_db $build_dir/5_2_eco_round.odb
+  extracted_timing $build_dir/5_2_eco_round.odb $build_dir/5_2_eco.spef
+  eco_summary round$round $drc_file
+}
+
+clock_arrivals
+hold_buffer_share 5_2_eco
+report_checks -corner SS -path_delay max -fields {fanout cap slew} -digits 1 >> $build_dir/5_2_eco.rpt
+report_checks -corner FF -path_delay min -fields {fanout cap slew} -digits 1 >> $build_dir/5_2_eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/5_2_eco.rpt
+file rename -force $build_dir/5_2_eco_round.odb $build_dir/5_2_eco.odb
