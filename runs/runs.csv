@@ -49,3 +49,20 @@ route-table,pse_table,route,4309194,,,,0,,,,global route clean after the tree; D
 signoff-engine-1,pse_engine,signoff,83f7c43,-0.038,-0.507,-0.009,0,2,3768.7,,SIGNOFF OPEN; 24 passed; open routing (2 M4 markers) slack electrical (227 slew pins; 10 scan_out unbuffered); power 13.4 mW
 tile-groute-1,pse_tile,route,332799e,-0.038,-0.510,-0.095,1306,,,,M2-M7 with 0.25 on M2-M5 and 0.05 on M6-M7; 5 overflow iterations; overflow in the E1 and E3 station channels; no repair at global route; H-tree on a 0.16 um wide rule; placement views; flow uncommitted
 tile-route-1,pse_tile,route,332799e,-0.445,-6.228,-0.067,,3654,2135.3,11286,detailed route stopped after 3 passes (9481 4515 3654); extracted timing mixes the engine final views with leaves balanced for ideal partition clocks; worst setup scan_in[13] to u_engine0 at 1433 ps slew; GDS with the engine final GDS and the table abstract; flow uncommitted
+tile-place-5,pse_tile,place,ef8ccf7,-0.003,-0.005,0.0100,,,2023.0,9828,channels 11.664 um beside each other; E1 stations fenced in the south strip under E1 and both station sets spread at 0.6; 320 ps slew limit on every pin; scan_in into the engines false in func; engine final views of 09:29 and table placement views; flow uncommitted
+tile-cts-2,pse_tile,cts,ef8ccf7,0.000,0.000,0.0075,,,2319.3,12131,engine taps 15.9 ps apart at SS with the M6 estimate; table left out of the tap balance and the leaf mean (placement view); leaves at 513.7 ps; register skew 52.1 ps SS and 52.5 ps FF (M5 estimate); flow uncommitted
+tile-groute-2,pse_tile,route,ef8ccf7,-0.187,-7.180,-0.051,0,,2319.3,12131,global route with no overflow after 28 iterations (13 min 40 s); 645694 um; before repair; worst setup scan_out[21] from u_engine1; flow uncommitted
+tile-repair-2,pse_tile,route,ef8ccf7,-0.135,-0.444,-0.0013,,,2512.8,13470,two repair rounds on routes read from the database; 334 repair buffers and 1043 hold buffers; the nine setup misses are scan_out ports of E1; hold buffers 11.1% of cell area; a third round stopped with GRT-0228; flow uncommitted
+route-table-diag,pse_table,route,ef8ccf7,,,,0,,,,route stage steps again with a placement check after each repair; 344 of 750 repair_design buffers outside rows (213 in the north strip and 131 in the channel halos); DPL-0036 again inside repair_timing -hold at the placer's default reach; flow uncommitted
+route-table-legalize-all,pse_table,route,ef8ccf7,-0.089,-0.413,-0.000,0,,2429.3,19242,every cell legalized at 100 um after each repair at global route; placement buffers in the channel segments pushed up to 50 um; setup repair ended at -30.3 ps on rsp_data[670]; stopped before detailed route; not adopted; flow uncommitted
+route-table-2,pse_table,route,ef8ccf7,0.012,0.000,-0.000,0,0,2428.4,19244,repair buffers legalized at 100 um with unchanged cells held in place; BUFx24 kept out of the repair; setup repair +5.0 ps at global route; 223 hold buffers; hold cells 4.36% of area; SLVT 9.66%; detailed route 73 min at 4 threads with 0 markers after 36 passes; slack on placement parasitics; flow uncommitted
+eco-table-1,pse_table,eco,5d8c0d6,-0.068,-0.427,-0.001,,,,,ECO stage stopped from outside 35 minutes in during its detailed route; figures are the extracted timing before the ECO; flow uncommitted
+eco-table-2,pse_table,eco,5d8c0d6,-0.109,-0.205,0.0075,,0,,,one round on the extracted SPEF; 178 slew buffers; 8 scan_out port buffers; 97 hold buffers; 792 nets routed again with 0 markers; slew misses 254 to 95 at SS; worst setup req_group[23] through two HB4 cells in a channel segment; flow uncommitted
+final-table,pse_table,final,5d8c0d6,-0.109,,0.0075,,0,,,SPEF from extract_parasitics at SS and FF; 373193 fillers; GDS with 0 errors; views one corner a session; flop mean 374.8 SS 201.4 FF; SRAM leads -10.1 to 36.4 ps at FF; hold cells 4.73% of area; SLVT 10.87%; flow uncommitted
+signoff-table-1,pse_table,signoff,5d8c0d6,-0.110,,0.0075,,108,2340.6,,SIGNOFF FAIL; 22 passed; failed slack (setup -110.4 ps SS; outputs -40.6 ps SS) electrical (95 slew pins at SS; 9 inputs unbuffered) clocks (clock pin slew 70.3 ps at TT) ir (6.95% at the SRAM clock buffers) drc (108 M4.S.2 markers at SRAM pin edges in 72 of 357 windows); power 35.9 mW
+eco-engine-1,pse_engine,eco,ef8ccf7,0.002,0.000,-0.003,,0,,28827,5_route to 5_2_eco in one round on extracted parasitics; 60 HB4 to BUFx2 on input paths; 57 slew buffers; 10 scan_out buffers; 94 hold buffers; g_buffer[0] up 48 nm; 981 nets rerouted in 29 passes (47 min at 4 threads); slew 159 pins at SS (worst 0.723 ns); flow uncommitted
+signoff-engine-2,pse_engine,signoff,ef8ccf7,0.002,,-0.003,,0,3783.1,,SIGNOFF FAIL after the ECO; 24 passed; failed routing (stale pending row) electrical (159 slew pins at SS; stale port_buffers row) slack (hold -2.6 ps on pending[375] to pattern_value[38]/SI; stale setup row) record (setup moved); power 13.4 mW; flow uncommitted
+cts-table-branch-1,pse_table,cts,5d8c0d6,,,,,,,,SRAM clock branch behind the root chain in a copy of the flow; head center sides and bottom middle top of each channel; 6 BUFx12 deep; SRAM leads 2.8 to 3.3 ps SS and -5.2 to -4.8 ps FF after repair; not adopted
+cts-table-branch-2,pse_table,cts,5d8c0d6,0.007,0.000,0.009,,,2238.4,18252,branch ahead of the root chain; 5 BUFx12 deep; leads 100.5 to 101.0 ps SS and 44.3 to 44.7 ps FF; 744 hold cells 3.57%; not adopted
+cts-table-branch-3,pse_table,cts,5d8c0d6,0.007,0.000,0.009,,,,18252,as cts-table-branch-2 with BUFx16f at center and channel tops and sram_lead 115; leads 117.6 to 118.3 ps SS and 51.3 to 51.8 ps FF; 744 hold cells 3.57%; reg-to-reg into SRAM addr_in 45.6 ps; adopted in the table settings; flow uncommitted
+groute-table-branch-3,pse_table,route,5d8c0d6,-0.007,-0.036,0.009,0,,2416.2,19124,route stage up to detailed routing on cts-table-branch-3 in a copy of the flow; 772 repair buffers; 101 hold endpoints; leads 118.8 to 119.7 ps SS and 51.7 to 52.5 ps FF; 843 hold cells 3.73%; worst input cfg_wdata[13]; not routed in detail; flow uncommitted

@@ -14,3 +14,18 @@ pse_engine,setup_slack_ns,-0.037926
 pse_engine,synth_cells,25067
 pse_engine,timed_endpoints,15482
 pse_engine,wire_length_um,308555
+pse_table,bench_cycles,53868
+pse_table,bench_cycles_per_packet,64
+pse_table,bench_ingress_gbps,256
+pse_table,cell_area_um2,2340.6
+pse_table,core_area_um2,33382.4
+pse_table,die_area_um2,34182.1
+pse_table,excepted_endpoints,0
+pse_table,exceptions,1
+pse_table,hold_slack_ns,0.007469
+pse_table,period_ns,1
+pse_table,power_mw,35.8773
+pse_table,setup_slack_ns,-0.11037
+pse_table,synth_cells,11050
+pse_table,timed_endpoints,14462
+pse_table,wire_length_um,520477

@@ -52,3 +52,15 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.856 offset 1.176}
 set place_density 0.35
 set max_routing_layer M5
 set min_routing_layer M2
+
+# CLOCK TREE
+# The routed table still clocks its SRAMs from taps on the register tree. A branch of their own, set with
+# sram_clock_branch 1 and sram_lead 115, led the flops by about 51 ps at FF through global route in a trial, but
+# has not been routed in detail.
+set sram_clock_branch 0
+
+# ROUTING
+# The repair at global route buffers the write data that crosses between banks in the north strip, where there are
+# no rows, and legalization takes those buffers to the row segments in the pin channels or below the SRAMs. BUFx24
+# is as wide as a segment and cannot stand there beside its two end caps, so it would drop some 85 um to the logic.
+set route_dont_use {BUFx24_ASAP7_75t_L}

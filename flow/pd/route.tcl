@@ -12,10 +12,49 @@ set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} 0.
 global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/5_1_groute_congestion.rpt
 
 # REPAIR AT GLOBAL ROUTE
+# Buffers on long nets can land where there are no rows, such as a routing strip or the halo beside an SRAM. The
+# hold repair legalizes with the placer's default reach of about 27 um and stops (DPL-0036) on any cell that it
+# cannot bring into a row within that, so each repair before it is legalized here with the stage's reach. Cells
+# that a repair left as they were keep their sites meanwhile, so that the new buffers, and not the cells around
+# them on critical paths, go to the free rows. The second repair_design fixes the nets whose buffers moved.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_repair {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {100 100}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists route_dont_use]} {
+  set_dont_use $route_dont_use
+}
+set before [cell_masters]
 repair_design
+legalize_repair $before
+set before [cell_masters]
+repair_design
+legalize_repair $before
+set before [cell_masters]
 repair_timing -setup -repair_tns 100 -setup_margin 5
+legalize_repair $before
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 set_dont_use {HB*xp67_ASAP7_75t_L}
