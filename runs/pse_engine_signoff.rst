@@ -93,3 +93,15 @@ router markers         2                0
 wire length            308,555 um       312,490 um
 power                  13.4 mW          13.4 mW
 =====================  ===============  ===============
+
+Recorded run after the ECO
+--------------------------
+
+The run was repeated with ``--record`` on the same databases, after the
+stale rows had left the open list. It ends SIGNOFF OPEN with 25 checks
+passing, and its figures replace the engine's rows in ``runs/signoff.csv``.
+The two open checks are the slew and hold rows above::
+
+   SIGNOFF OPEN pse_engine (not signed off): 25 passed; open: slack, electrical
+
+DRC ran on 36 of the 140 windows that the tool draws by default.

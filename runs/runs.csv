@@ -66,3 +66,7 @@ cts-table-branch-1,pse_table,cts,5d8c0d6,,,,,,,,SRAM clock branch behind the roo
 cts-table-branch-2,pse_table,cts,5d8c0d6,0.007,0.000,0.009,,,2238.4,18252,branch ahead of the root chain; 5 BUFx12 deep; leads 100.5 to 101.0 ps SS and 44.3 to 44.7 ps FF; 744 hold cells 3.57%; not adopted
 cts-table-branch-3,pse_table,cts,5d8c0d6,0.007,0.000,0.009,,,,18252,as cts-table-branch-2 with BUFx16f at center and channel tops and sram_lead 115; leads 117.6 to 118.3 ps SS and 51.3 to 51.8 ps FF; 744 hold cells 3.57%; reg-to-reg into SRAM addr_in 45.6 ps; adopted in the table settings; flow uncommitted
 groute-table-branch-3,pse_table,route,5d8c0d6,-0.007,-0.036,0.009,0,,2416.2,19124,route stage up to detailed routing on cts-table-branch-3 in a copy of the flow; 772 repair buffers; 101 hold endpoints; leads 118.8 to 119.7 ps SS and 51.7 to 52.5 ps FF; 843 hold cells 3.73%; worst input cfg_wdata[13]; not routed in detail; flow uncommitted
+tile-route-2,pse_tile,route,ef8ccf7,,,,,10510,2512.8,13470,detailed route of tile-repair-2 stopped after 4 passes (21372 12751 11962 10510) at 8 5 5 and 18 min a pass; M2 and M4 shorts and eol keep-outs; densest rows in the E3 channel (65%) and the west end of the E1 fence (63%); a cut run of 4 passes lost its database; no GDS; flow uncommitted
+tile-place-6,pse_tile,place,ef8ccf7,-0.012,-0.012,0.0100,,,2024.3,9881,as tile-place-5 on the table final views of 13:52 and the engine views of 14:04 to 14:07; worst path from u_engine1 to a scan_out port; flow uncommitted
+tile-cts-3,pse_tile,cts,ef8ccf7,-0.077,-0.178,0.0084,,,2318.6,12189,all five taps balanced: 15.9 ps apart at SS with the M6 estimate and 44.8 ps with the M5 estimate; table latency 379.7 ps against the engine's 295.7 ps; partition flop mean 519.6 ps SS; register skew 61.8 ps SS; worst path scan_in[54] into the table before the func exception covered it; 1685 HB cells; flow uncommitted
+signoff-engine-3,pse_engine,signoff,3501350,0.002,,-0.003,,0,3783.1,,SIGNOFF OPEN with --record; 25 passed; open slack (hold -2.6 ps) electrical (159 slew pins at SS); power 13.4 mW; drc on 36 of 140 windows

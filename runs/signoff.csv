@@ -2,18 +2,18 @@ name,figure,value
 pse_engine,bench_cycles,53868
 pse_engine,bench_cycles_per_packet,64
 pse_engine,bench_ingress_gbps,256
-pse_engine,cell_area_um2,3768.71
+pse_engine,cell_area_um2,3783.1
 pse_engine,core_area_um2,12380.6
 pse_engine,die_area_um2,12874.3
 pse_engine,excepted_endpoints,0
 pse_engine,exceptions,1
-pse_engine,hold_slack_ns,-0.009044
+pse_engine,hold_slack_ns,-0.002627
 pse_engine,period_ns,1
-pse_engine,power_mw,13.3945
-pse_engine,setup_slack_ns,-0.037926
+pse_engine,power_mw,13.401
+pse_engine,setup_slack_ns,0.002178
 pse_engine,synth_cells,25067
 pse_engine,timed_endpoints,15482
-pse_engine,wire_length_um,308555
+pse_engine,wire_length_um,312490
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256

@@ -2,10 +2,14 @@ include = "signoff/pse_tile.limits.toml"
 design = "design.json"
 patience = 4
 
+# A saved copy of a routed top can be judged with -D tile_build=FOLDER.
+[vars]
+tile_build = "build/pse_tile"
+
 [files]
-synth = "build/pse_tile/1_synth.v"
-odb = "build/pse_tile/6_final.odb"
-gds = "build/pse_tile/6_final.gds"
+synth = "$tile_build/1_synth.v"
+odb = "$tile_build/6_final.odb"
+gds = "$tile_build/6_final.gds"
 
 [[macro]]
 name = "pse_engine"
