@@ -45,7 +45,7 @@ $(TILE_BUILD)/4_1_htree.odb: $(TILE_BUILD)/3_scan.odb flow/pd/tile_htree.tcl flo
 	$(TILE_TCL) flow/pd/tile_htree.tcl $(TILE_CHECK)
 	grep -E '^(tap|leaf)' $(TILE_LOG)
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_1_htree.odb flow/pd/tile_cts.tcl $(TILE_BUILD)/views.stamp
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_1_htree.odb flow/pd/tile_cts.tcl $(TILE_BUILD)/views.stamp $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_cts.tcl $(TILE_CHECK)
 	grep -E '^(leaf|gate|config|tns|wns|worst slack)' $(TILE_LOG)
 
@@ -58,9 +58,19 @@ $(TILE_BUILD)/%_clocks_SS.rpt $(TILE_BUILD)/%_clocks_FF.rpt: $(TILE_BUILD)/%.odb
 	cat $(TILE_BUILD)/$*_clocks_SS.rpt $(TILE_BUILD)/$*_clocks_FF.rpt
 
 # ROUTE AND FINISH
-$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb flow/pd/tile_route.tcl
+# Global route and the repair on its parasitics are a stage of their own, so
+# that congestion and timing are judged before the detailed route starts.
+$(TILE_BUILD)/5_1_groute.odb: $(TILE_BUILD)/4_cts.odb flow/pd/tile_groute.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
+	$(TILE_TCL) flow/pd/tile_groute.tcl $(TILE_CHECK)
+	grep -E '^(htree|tns|wns|worst slack)|^Total' $(TILE_LOG)
+
+$(TILE_BUILD)/5_2_repair.odb: $(TILE_BUILD)/5_1_groute.odb flow/pd/tile_grepair.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
+	$(TILE_TCL) flow/pd/tile_grepair.tcl $(TILE_CHECK)
+	grep -E '^(repair round|tns|wns|worst slack)' $(TILE_LOG)
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_2_repair.odb flow/pd/tile_route.tcl
 	$(TILE_TCL) flow/pd/tile_route.tcl $(TILE_CHECK)
-	grep -E '^(htree|tns|wns|worst slack)|DRT-0199|violations' $(TILE_LOG) | tail -n 8
+	grep -E '^htree|DRT-0199|ANT-000' $(TILE_LOG) | tail -n 12
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/5_route.odb flow/pd/tile_finish.tcl
 	$(TILE_TCL) flow/pd/tile_finish.tcl $(TILE_CHECK)
@@ -93,15 +103,19 @@ signoff-tile: $(TILE_BUILD)/6_final.gds
 	signoff run signoff/pse_tile.toml --out $(BUILD)/signoff/pse_tile
 
 # TARGETS
-.PHONY: floorplan-tile place-tile image-tile check-floorplan cts-tile clocks-tile route-tile final-tile gds-tile signoff-tile
+.PHONY: floorplan-tile place-tile image-tile check-floorplan cts-tile clocks-tile groute-tile route-tile final-tile gds-tile \
+  route-image-tile final-clocks-tile signoff-tile
 floorplan-tile: $(TILE_BUILD)/2_scan.odb
 place-tile: $(TILE_BUILD)/3_place.odb
 image-tile: runs/img/pse_tile_place.png
 cts-tile: $(TILE_BUILD)/4_cts.odb
 clocks-tile: $(TILE_BUILD)/4_cts_clocks_SS.rpt
+groute-tile: $(TILE_BUILD)/5_2_repair.odb
 route-tile: $(TILE_BUILD)/5_route.odb
 final-tile: $(TILE_BUILD)/6_final.odb
 gds-tile: $(TILE_BUILD)/6_final.gds
+route-image-tile: runs/img/pse_tile_route.png
+final-clocks-tile: $(TILE_BUILD)/6_final_clocks_SS.rpt
 
 # The chains are stitched after placement, so CHECK_FLOORPLAN_ARGS can carry
 # --allow-unstitched until that stage exists.

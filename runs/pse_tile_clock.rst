@@ -178,3 +178,77 @@ at 295 ps of latency and the table at none.
 Both stages ran to the end. With views of two kinds the tree stage closed
 at a setup WNS of -467 ps (TNS -7.3 ns) and needed 3,066 hold buffers, so
 the top must wait for the table's final views as well.
+
+Second pass on the engine's final views
+---------------------------------------
+
+The tree was built again in run tile-cts-2 (``make cts-tile`` through
+``make``, four threads) on the second placement, with the engine's final
+views of 09:29 and the table's placement views. Two changes came with it.
+
+* The leaf target is the mean flop arrival of the partitions whose views
+  come from a built tree. The table's placement view has no tree and a
+  latency of zero, and its 662 fF clock pin made its tap 90 ps late. Mixed
+  into the mean, it pulled every leaf about 40 ps early against the
+  engines.
+  The table's tree is built to match the engine's, so it is left out of
+  the mean and out of the tap balance until its final views exist.
+* Repair after the tree leaves out the table's paths in that case. They
+  launch and capture at its bare clock pin, about 300 ps ahead of its real
+  flops, and the earlier check of the scripts spent 3,066 hold buffers on
+  that error. The flow prints which partition it left out.
+
+With the engine pin at 18 fF, the tap buffers are fast. The H-tree stage
+needed one balance round (5 pads, no weakened leg) and put the engine taps
+15.9 ps apart at SS with the M6 estimate (``build/pse_tile/4_1_htree.rpt``).
+From ``make clocks-tile``, with every clock wire at the M5 resistance::
+
+    tap u_table    SS  287.7 ps, partition view without a tree
+    tap u_engine0  SS  190.0 ps, partition latency 295.5 ps
+    tap u_engine2  SS  234.4 ps, partition latency 295.5 ps
+    registers clk SS 2584 mean 525.2 min 502.1 max 554.3 skew 52.1 ps
+    registers clk FF 2584 mean 284.0 min 264.0 max 316.5 skew 52.5 ps
+    registers s_axil_aclk SS 90 mean 538.3 min 534.6 max 542.5 skew 7.9 ps
+
+The leaves were padded to a partition flop mean of 513.7 ps at SS, and
+the tree stage closed at a worst setup slack of +8.7 ps and a worst hold
+slack of +7.5 ps over both corners, with 1,683 HB cells in its database.
+
+Both partitions' final views
+----------------------------
+
+The table's final views (13:52) and the engine's views after its ECO
+(14:04 to 14:07) changed the views stamp, and the top was built again from
+the floorplan (run tile-cts-3). The table's view now has a tree, so all
+five taps take part in the balance. The H-tree stage padded the table, E0
+and E1 legs (8 pads, one leg weakened) and put the taps 15.9 ps apart at
+SS with the M6 estimate, at an insertion of 205.5 ps. From ``make
+clocks-tile`` (M5 estimate for every clock wire)::
+
+    tap u_table    SS  194.6 ps, partition latency 379.7 ps
+    tap u_engine0  SS  188.6 ps, partition latency 295.7 ps
+    tap u_engine2  SS  233.4 ps, partition latency 295.7 ps
+    taps SS spread 44.8 ps, insertion 233.4 ps, partition flop mean 519.6 ps
+    registers clk SS 2584 mean 537.7 min 517.6 max 579.4 skew 61.8 ps
+    registers clk FF 2584 mean 290.6 min 277.3 max 329.9 skew 52.5 ps
+    registers s_axil_aclk SS 90 mean 564.9 min 561.2 max 569.1 skew 7.9 ps
+
+The table's own latency is 379.7 ps at SS against the engine's 295.7 ps,
+so its flops sit 84 ps after the engines' at equal taps, where the
+specification asks for matched partition trees. The partitions' flop means
+and the top's registers then span 484 to 579 ps at SS in this estimate,
+95 ps before the partitions' own skew is added, against a limit of
+100 ps. The tree stage closed at a worst setup slack of -76.6 ps
+(``scan_in[54]`` into the table, before the func exception covered the
+table) and a worst hold slack of +8.4 ps, with 1,683 hold buffers.
+
+Open points
+~~~~~~~~~~~
+
+* No routed SPEF exists for the current tree, so the tap spread rests on
+  the M6 estimate (15.9 ps) and the M5 estimate (44.8 ps). The E2 leg
+  gains most from the M5 estimate.
+* The table's latency is 84 ps above the engine's. Either the table's
+  tree is made to match, or the top pads the engine legs by that much,
+  which moves the taps 84 ps apart on purpose.
+* The hold margin of 10 ps was met nowhere in full (+8.4 ps after the tree).

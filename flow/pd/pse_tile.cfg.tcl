@@ -25,7 +25,10 @@ foreach {variable name} {TILE_NETLIST netlist ENGINE_LEF engine_lef TABLE_LEF ta
 set grid_x 0.432
 set grid_y 2.16
 set core_margin 2.16
-set channel_width 10.8
+# Side-by-side partitions take the widest channel under 12 um on grid_x.
+# Stacked ones stay at 10.8 um, because the next step of grid_y is 12.96.
+set channel_width 11.664
+set channel_height 10.8
 set south_strip_height 21.6
 set west_strip_width 10.8
 set macro_halo {1.08 0.54}
@@ -61,6 +64,11 @@ set m9_resistance 8.9e-3
 # PLACEMENT
 set scan_flops {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set place_density 0.55
+set station_density 0.6
+# The partition views carry no slew limit on their pins, so repair gets the
+# cells' own limit on every pin of the top. Without it the long nets from the
+# scan ports to the engines kept a slew of 1.7 ns.
+set max_slew 320
 set corner SS
 
 # CLOCK TREE
@@ -88,6 +96,4 @@ set htree_wire_spacing 0.072
 set clock_routing_layers M2-M7
 set routing_adjustment 0.25
 set upper_routing_adjustment 0.05
-# Each overflow iteration takes about a minute on this die, so what is left
-# after five goes to the detailed router.
-set congestion_iterations 5
+set congestion_iterations 50

@@ -29,6 +29,10 @@ foreach name [concat $table_instance $engine_instances] {
   set arrival [get_property [get_pins $name/clk] $property]
   set latency [partition_latency $name $corner]
   lappend taps $arrival
+  if {$latency eq ""} {
+    puts $report [format "tap %-10s %s %6.1f ps, partition view without a tree" $name $corner $arrival]
+    continue
+  }
   lappend flop_means [expr {$arrival + $latency}]
   puts $report [format "tap %-10s %s %6.1f ps, partition latency %5.1f ps" $name $corner $arrival $latency]
 }

@@ -119,8 +119,7 @@ proc read_tile_corners {} {
 # Flop latency of a partition at one corner, from the maximum clock tree path
 # of its view. The minimum belongs to the SRAM clock pins, which are clocked
 # early on purpose. A view written before the partition's tree has a minimum
-# of zero and arcs for an ideal clock, so that partition counts with no
-# latency.
+# of zero and arcs for an ideal clock, and gives an empty latency.
 proc partition_latency {instance corner} {
   global engine_libs table_libs
   set cell [[[ord::get_db_block] findInst $instance] getMaster]
@@ -138,8 +137,36 @@ proc partition_latency {instance corner} {
   if {[llength $arcs] == 2 && [lindex $arcs 0] > 0} {
     return [lindex $arcs 1]
   }
-  puts "note: $lib has no built tree, so $instance counts with no latency"
-  return 0.0
+  puts "note: $lib has no built tree"
+  return {}
+}
+
+# Partitions whose views at one corner come from a built tree.
+proc built_partitions {corner} {
+  global table_instance engine_instances
+  set built {}
+  foreach name [concat $table_instance $engine_instances] {
+    if {[partition_latency $name $corner] ne ""} {
+      lappend built $name
+    }
+  }
+  return $built
+}
+
+# A partition timed by a view from before its tree launches and captures at
+# its bare clock pin, about 300 ps ahead of its real flops. Its paths are
+# left out of repair in the flow, so that no hold buffers or upsizing are
+# spent on that error, and they are repaired once its final views exist.
+proc skip_unbuilt_partitions {} {
+  global table_instance engine_instances
+  set built [built_partitions SS]
+  foreach name [concat $table_instance $engine_instances] {
+    if {$name ni $built} {
+      puts "note: paths of $name are not repaired"
+      set_false_path -from [get_cells $name]
+      set_false_path -to [get_cells $name]
+    }
+  }
 }
 
 # Clock arrivals at the registers of one clock, from the corner that binds the

@@ -9,6 +9,7 @@ read_tile_corners
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
+set_max_transition $max_slew [current_design]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -100,10 +101,17 @@ estimate_parasitics -placement
 # LEAF DELAY
 # The top's registers trade data with the partitions' registers, so the mean
 # arrival of each leaf at SS is brought to the partitions' mean flop arrival,
-# which is the tap arrival plus the partition's own latency.
+# which is the tap arrival plus the partition's own latency. A partition
+# whose view has no tree yet is left out of the mean, because the table's
+# tree is built to match the engine's.
 set partition_arrivals {}
-foreach name [concat $table_instance $engine_instances] {
+foreach name [built_partitions SS] {
   lappend partition_arrivals [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [partition_latency $name SS]}]
+}
+if {[llength $partition_arrivals] == 0} {
+  foreach name [concat $table_instance $engine_instances] {
+    lappend partition_arrivals [get_property [get_pins $name/clk] arrival_max_rise]
+  }
 }
 set leaf_target [mean $partition_arrivals]
 
@@ -172,6 +180,7 @@ check_placement
 set ::scan_enable_free 1
 read_sdc $sdc_file
 set_false_path -from [get_ports scan_en]
+skip_unbuilt_partitions
 estimate_parasitics -placement
 repair_design
 join_fences

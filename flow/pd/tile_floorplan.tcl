@@ -71,7 +71,7 @@ set core_y0 $core_margin
 set table_x [snap [expr {$core_x0 + $west_strip_width}] $grid_x]
 set table_y [snap [expr {$core_y0 + $south_strip_height}] $grid_y]
 set east_x [snap [expr {$table_x + $table_w + $channel_width}] $grid_x]
-set north_y [snap [expr {$table_y + $table_h + $channel_width}] $grid_y]
+set north_y [snap [expr {$table_y + $table_h + $channel_height}] $grid_y]
 
 dict set slot u_table [list $table_x $table_y]
 dict set slot u_engine0 [list $east_x $table_y]
@@ -143,13 +143,13 @@ foreach layer [routing_layers] {
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# STATION CHANNELS
+# STATIONS
 # A far engine's stations are the flops wired to its pins, directly or
 # through one inverter or buffer, with those inverters and buffers. They are
 # found from the engine side, because synthesis names the station flops after
-# the nets that they drive. Each set is fenced in the channel beside its
-# engine that lies nearest to the engine's signal pins. The clock, reset and
-# scan enable are skipped by their fanout.
+# the nets that they drive. Each set is fenced in the channel or strip band
+# beside its engine that lies nearest to the engine's signal pins. The clock,
+# reset and scan enable are skipped by their fanout.
 proc engine_stations {engine} {
   set found {}
   foreach iterm [$engine getITerms] {
@@ -204,7 +204,18 @@ proc pin_centroid {inst} {
     [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
 }
 
+# An engine on the south strip has its pins on the edge that faces the strip,
+# and its stations trade mostly with the strip's logic. Fenced in a channel,
+# all of those nets had to pass the channel's mouth.
 set channels [channel_boxes $block]
+foreach name $engine_instances {
+  set engine_box [inst_box [$block findInst $name]]
+  if {abs([lindex $engine_box 1] - $table_y) < 0.01} {
+    lassign $engine_box x0 y0 x1 y1
+    lappend channels [list [list $x0 $core_y0 $x1 $y0] $name south_strip]
+  }
+}
+
 foreach name $far_engines {
   set engine [$block findInst $name]
   set members [engine_stations $engine]
@@ -221,12 +232,12 @@ foreach name $far_engines {
     }
   }
   dict lappend fenced $best {*}$members
-  puts [format "stations: %d cells of %s go to the channel between %s and %s" [llength $members] $name {*}[lrange $best 1 2]]
+  puts [format "stations: %d cells of %s go between %s and %s" [llength $members] $name {*}[lrange $best 1 2]]
 }
 
 dict for {channel members} $fenced {
   lassign $channel box first second
-  set region [odb::dbRegion_create $block channel_${first}_$second]
+  set region [odb::dbRegion_create $block fence_${first}_$second]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[microns_to_dbu $box]
   set group [odb::dbGroup_create $region stations_${first}_$second]

@@ -129,7 +129,7 @@ proc leaf_area {inst} {
   }
   set group [$inst getGroup]
   if {$group ne "NULL"} {
-    return [expr {[string match *u_engine1 [$group getName]] ? "east" : "north"}]
+    return [expr {[string match *u_engine1* [$group getName]] ? "east" : "north"}]
   }
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
@@ -182,12 +182,18 @@ legalize_tree
 # Coarse steps are pad buffers in front of a leg, added wherever the tap is at
 # least one pad delay early, so the latest tap never moves. Fine steps then
 # make the leg's first buffer weaker, one size at a time, while that brings
-# its tap closer to the latest.
-proc tap_arrivals {} {
-  global partitions
+# its tap closer to the latest. A partition whose view has no tree yet has
+# the unbuffered clock pin of its placement, some 650 fF, and is left out,
+# or every other leg is padded to its slow tap.
+set balanced [built_partitions SS]
+if {[llength $balanced] == 0} {
+  set balanced $partitions
+}
+proc tap_arrivals {{names {}}} {
+  global balanced
   estimate_parasitics -placement
   set arrivals {}
-  foreach name $partitions {
+  foreach name [expr {$names eq {} ? $balanced : $names}] {
     dict set arrivals $name [get_property [get_pins $name/clk] arrival_max_rise]
   }
   return $arrivals
@@ -242,7 +248,7 @@ for {set round 0} {$round < 12} {incr round} {
 set resized 0
 set arrivals [tap_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-foreach name $partitions {
+foreach name $balanced {
   set leg [dict get $legs $name]
   set gap [expr {$latest - [dict get $arrivals $name]}]
   set current [lsearch -exact $htree_trim_buffers [[$leg getMaster] getName]]
@@ -265,13 +271,18 @@ check_placement
 
 # TAP REPORT
 set report [open $build_dir/4_1_htree.rpt w]
-set arrivals [tap_arrivals]
+set arrivals [tap_arrivals $partitions]
 dict for {name arrival} $arrivals {
   puts $report [format "tap %-10s SS %6.1f ps" $name $arrival]
 }
 set values [dict values $arrivals]
 puts $report [format "tap spread SS %.1f ps, insertion %.1f ps" \
   [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [tcl::mathfunc::max {*}$values]]
+if {[llength $balanced] < [llength $partitions]} {
+  set values [lmap name $balanced {dict get $arrivals $name}]
+  puts $report [format "tap spread SS %.1f ps over %s" \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $balanced]
+}
 close $report
 puts [exec cat $build_dir/4_1_htree.rpt]
 

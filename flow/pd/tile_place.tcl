@@ -9,6 +9,7 @@ read_tile_liberty $corner
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
+set_max_transition $max_slew [current_design]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
 set_dont_use $dont_use_cells
@@ -41,11 +42,53 @@ proc pin_target {inst} {
   return [expr {$count == 0 ? {0 0} : [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]}]
 }
 
-# Stations are packed without overlap into the rows of their channel, as one
-# block centred on their partition pins and in the order of those pins.
-# Stacked fixed cells leave an overflow that the global placer can never
-# remove, and it then diverges.
+# Stations are spread without overlap over the rows of their fence, each
+# near the partition pins that it serves and at most station_density of a
+# row. Packed as one block at 87%, the E1 and E3 stations overflowed the
+# global route around them. Stacked fixed cells leave an overflow that the
+# global placer can never remove, and it then diverges.
+proc station_targets {members} {
+  set targets {}
+  foreach inst $members {
+    set target [pin_target $inst]
+    if {$target ne {0 0}} {
+      dict set targets $inst $target
+    }
+  }
+  # A flop behind a station's inverter has no partition pin of its own, so
+  # it follows the members that share its nets.
+  foreach inst $members {
+    if {[dict exists $targets $inst]} {
+      continue
+    }
+    set near {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[dict exists $targets [$other getInst]]} {
+          lappend near [dict get $targets [$other getInst]]
+        }
+      }
+    }
+    if {[llength $near] > 0} {
+      dict set targets $inst [list [mean [lmap point $near {lindex $point 0}]] [mean [lmap point $near {lindex $point 1}]]]
+    }
+  }
+  set centre [list [mean [lmap point [dict values $targets] {lindex $point 0}]] \
+    [mean [lmap point [dict values $targets] {lindex $point 1}]]]
+  foreach inst $members {
+    if {![dict exists $targets $inst]} {
+      dict set targets $inst $centre
+    }
+  }
+  return $targets
+}
+
 proc spread_in_channel {members box} {
+  global station_density
   lassign $box x0 y0 x1 y1
   set lanes {}
   foreach row [[ord::get_db_block] getRows] {
@@ -55,77 +98,83 @@ proc spread_in_channel {members box} {
     set lane_x1 [expr {[$row_box xMin] + (min($x1, [$row_box xMax]) - [$row_box xMin]) / $site * $site}]
     if {$lane_x1 > $lane_x0 && [$row_box yMin] >= $y0 && [$row_box yMax] <= $y1} {
       lappend lanes [list [$row_box yMin] $lane_x0 $lane_x1 [$row getOrient]]
-      set row_height [$row_box dy]
     }
   }
   if {[llength $lanes] == 0} {
-    utl::error FLW 5 "no rows in the station channel $box"
+    utl::error FLW 5 "no rows in the station fence $box"
   }
-  set lanes [lsort -integer -index 0 $lanes]
-  set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+  set targets [station_targets $members]
 
-  # pin order and block size
-  set ranked {}
-  set need 0
-  set centre 0.0
-  foreach inst $members {
-    set target [pin_target $inst]
-    lappend ranked [list [lindex $target $vertical] $inst]
-    set need [expr {$need + [[$inst getMaster] getWidth]}]
-    set centre [expr {$centre + [lindex $target $vertical]}]
-  }
-  set centre [expr {$centre / [llength $members]}]
-  set lane_length [expr {[lindex $lanes 0 2] - [lindex $lanes 0 1]}]
+  # Cells go in the order of their targets along the fence. Each takes a
+  # share of the fence's length, its width over the density and the row
+  # count, and a first pass moves the targets apart by those shares and
+  # back from the far end. Each cell then goes to the row that frees first
+  # at its target, the nearest such row in height, and the row's cursor
+  # moves on by the cell's width over the density. Where rounding still
+  # leaves a cell without room, the density is raised.
+  set along [expr {$y1 - $y0 > $x1 - $x0}]
+  set ranked [lsort -real -index 1 [lmap inst $members {list $inst [lindex [dict get $targets $inst] $along]}]]
+  set fence_x0 [tcl::mathfunc::min {*}[lmap lane $lanes {lindex $lane 1}]]
+  set fence_x1 [tcl::mathfunc::max {*}[lmap lane $lanes {lindex $lane 2}]]
+  set widest [tcl::mathfunc::max {*}[lmap entry $ranked {[[lindex $entry 0] getMaster] getWidth}]]
+  set count [llength $ranked]
+  for {set density $station_density} {$density <= 1.0} {set density [expr {$density + 0.1}]} {
+    set positions {}
+    set position $fence_x0
+    foreach entry $ranked {
+      set inst [lindex $entry 0]
+      set target_x [lindex [dict get $targets $inst] 0]
+      set position [expr {$along ? $target_x : max($position, $target_x)}]
+      lappend positions $position
+      set position [expr {$position + [[$inst getMaster] getWidth] / $density / [llength $lanes]}]
+    }
+    set limit [expr {$fence_x1 - 2.0 * $widest / $density}]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+      set limit [expr {min([lindex $positions $index], $limit)}]
+      lset positions $index $limit
+      set limit [expr {$limit - [[[lindex $ranked $index 0] getMaster] getWidth] / $density / [llength $lanes]}]
+    }
 
-  if {$vertical} {
-    # Rows are filled one after the other, from the row that centres the block.
-    set rows_needed [expr {int(ceil(1.15 * $need / $lane_length)) + 1}]
-    set first 0
-    foreach lane $lanes {
-      if {[lindex $lane 0] >= $centre - $rows_needed * $row_height / 2} {
+    set cursors [lmap lane $lanes {lindex $lane 1}]
+    set placed 0
+    foreach entry $ranked target_x $positions {
+      set inst [lindex $entry 0]
+      set target_y [lindex [dict get $targets $inst] 1]
+      set width [[$inst getMaster] getWidth]
+      set best {}
+      set index -1
+      foreach lane $lanes cursor $cursors {
+        incr index
+        lassign $lane lane_y lane_x0 lane_x1
+        set x [expr {$lane_x0 + int(round(($target_x - $lane_x0) / $site)) * $site}]
+        set x [expr {max(min($x, $lane_x1 - $width), $cursor)}]
+        if {$x + $width > $lane_x1} {
+          continue
+        }
+        set cost [list $x [expr {abs($lane_y - $target_y)}]]
+        if {$best eq {} || [lindex $cost 0] < [lindex $best 0 0] ||
+            ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+          set best [list $cost $index $x]
+        }
+      }
+      if {$best eq {}} {
         break
       }
-      incr first
-    }
-    set first [expr {max(0, min($first, [llength $lanes] - $rows_needed))}]
-    set index $first
-    set cursor [lindex $lanes $index 1]
-    foreach entry [lsort -real -index 0 $ranked] {
-      set inst [lindex $entry 1]
-      set width [[$inst getMaster] getWidth]
-      if {$cursor + $width > [lindex $lanes $index 2]} {
-        incr index
-        if {$index >= [llength $lanes]} {
-          utl::error FLW 6 "station channel $box is full"
-        }
-        set cursor [lindex $lanes $index 1]
-      }
-      $inst setOrient [lindex $lanes $index 3]
-      $inst setLocation $cursor [lindex $lanes $index 0]
+      lassign $best cost index x
+      set lane [lindex $lanes $index]
+      $inst setPlacementStatus PLACED
+      $inst setOrient [lindex $lane 3]
+      $inst setLocation $x [lindex $lane 0]
       $inst setPlacementStatus FIRM
-      set cursor [expr {$cursor + $width}]
+      lset cursors $index [expr {$x + int(ceil($width / $density / $site)) * $site}]
+      incr placed
     }
-  } else {
-    # Columns are filled across the rows, each cell in the row that ends first.
-    set span [expr {int(1.15 * $need / [llength $lanes]) + 2000}]
-    set start [expr {max($x0, min(round($centre - $span / 2), $x1 - $span))}]
-    set cursors {}
-    foreach lane $lanes {
-      lappend cursors [expr {[lindex $lane 1] + (max($start - [lindex $lane 1], 0) + $site - 1) / $site * $site}]
-    }
-    foreach entry [lsort -real -index 0 $ranked] {
-      set inst [lindex $entry 1]
-      set width [[$inst getMaster] getWidth]
-      set index [lsearch -exact $cursors [tcl::mathfunc::min {*}$cursors]]
-      if {[lindex $cursors $index] + $width > [lindex $lanes $index 2]} {
-        utl::error FLW 6 "station channel $box is full"
-      }
-      $inst setOrient [lindex $lanes $index 3]
-      $inst setLocation [lindex $cursors $index] [lindex $lanes $index 0]
-      $inst setPlacementStatus FIRM
-      lset cursors $index [expr {[lindex $cursors $index] + $width}]
+    if {$placed == $count} {
+      puts [format "stations: %d cells spread at a density of %.1f in %s" $placed $density $box]
+      return
     }
   }
+  utl::error FLW 6 "station fence $box is full"
 }
 
 set block [ord::get_db_block]

@@ -78,6 +78,18 @@ set_input_delay {*}$core -max [expr {$scan_shift ? 2000 : 450}] [get_ports {scan
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {$scan_shift ? 2000 : 400}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# In func, scan_en holds every scan flop on D. Each partition's scan_in pin reaches only the SI pin of the first flop of
+# its chain, through buffers alone (engine and table final netlists), so the paths from the scan ports into the
+# partitions are false in this mode and are timed in scan_shift. A flow run with scan_enable_free keeps their hold
+# check, because it times the shift paths at the functional clock.
+if {!$scan_shift} {
+  set partition_scan_in [get_pins {u_engine*/scan_in[*] u_table/scan_in[*]}]
+  if {$scan_enable_free} {
+    set_false_path -setup -from [get_ports {scan_in[*]}] -to $partition_scan_in
+  } else {
+    set_false_path -from [get_ports {scan_in[*]}] -to $partition_scan_in
+  }
+}
 if {$scan_enable_free} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -1,0 +1,68 @@
+source flow/platform.tcl
+source flow/pd/pse_tile.cfg.tcl
+source flow/pd/tile_common.tcl
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/5_1_groute.odb
+read_tile_corners
+
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+set_max_transition $max_slew [current_design]
+set_false_path -from [get_ports scan_en]
+skip_unbuilt_partitions
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+unset_dont_use $scan_flops
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+estimate_parasitics -global_routing
+
+# REPAIR AT GLOBAL ROUTE
+# The routes are read from the database, so the repairs time every net on its
+# global route and estimate the nets that they change. In the session that
+# routed, each repair move routed its nets again through the whole overflow
+# loop, and hold repair had not passed its first row after ten minutes. The
+# changed nets are routed once a round, and the next round reads them. A
+# third round stopped the incremental router with GRT-0228 (an edge usage of
+# 65535), so there are two.
+set repair_rounds 2
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design
+  }
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -max_passes 10
+  # The delay cells that the platform bars are freed for hold repair alone.
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
+  join_fences
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "repair round %d: worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+}
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so both are expected to
+# find nothing.
+repair_antennas
+check_antennas
+
+# REPORTS
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build_dir/5_2_repair.odb
