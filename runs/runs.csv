@@ -70,3 +70,4 @@ tile-route-2,pse_tile,route,ef8ccf7,,,,,10510,2512.8,13470,detailed route of til
 tile-place-6,pse_tile,place,ef8ccf7,-0.012,-0.012,0.0100,,,2024.3,9881,as tile-place-5 on the table final views of 13:52 and the engine views of 14:04 to 14:07; worst path from u_engine1 to a scan_out port; flow uncommitted
 tile-cts-3,pse_tile,cts,ef8ccf7,-0.077,-0.178,0.0084,,,2318.6,12189,all five taps balanced: 15.9 ps apart at SS with the M6 estimate and 44.8 ps with the M5 estimate; table latency 379.7 ps against the engine's 295.7 ps; partition flop mean 519.6 ps SS; register skew 61.8 ps SS; worst path scan_in[54] into the table before the func exception covered it; 1685 HB cells; flow uncommitted
 signoff-engine-3,pse_engine,signoff,3501350,0.002,,-0.003,,0,3783.1,,SIGNOFF OPEN with --record; 25 passed; open slack (hold -2.6 ps) electrical (159 slew pins at SS); power 13.4 mW; drc on 36 of 140 windows
+coverage-freeze,all,coverage,5d8c0d6,,,,,,,,signoff --only coverage at pse_engine pse_table pse_tile: lines and branches 100% at every level (291/127 engine 108/34 table 595/234 tile)

@@ -203,12 +203,36 @@ check failed the tap spread (11,601.8 ps at SS), the insertion delay
 (36,548.2 ps) and the skew (35,451.5 ps). This shows that those items read
 and judge the figures, not that the figures mean anything.
 
+Final partitions
+----------------
+
+``make check-targets-engine`` and ``check-targets-table`` were run on the
+final databases (``6_final.odb``) after the ECO round, at commit 3501350,
+with sign-off's reports of runs signoff-engine-3 and signoff-table-1 beside
+them.
+
+===============  ===================================  ===================================
+item             ``pse_engine``                        ``pse_table``
+===============  ===================================  ===================================
+utilization      FAIL 56.06% (6,940.9 of 12,380.6)     PASS 41.01% (13,690.3 of 33,382.4)
+slvt             PASS 5.70% (1,644 of 28,827 cells)    PASS 10.87% (1,698 of 15,623 cells)
+hold_buffers     PASS 9.23% of cell area               PASS 4.73% of cell area
+clock_slew       not applicable, no SDC limit          not applicable, no SDC limit
+ir_drop          0.5% limit, judged by sign-off        6.97%, judged by sign-off
+===============  ===================================  ===================================
+
+The engine grew by 468 um2 of cells after placement (the tree, hold
+repair and the ECO round), and its utilization is an open row. The table
+passes the limit, but it sits well below the planned 53% for the routing
+reason given under its outline. Hold buffers are counted by the
+``hold<N>`` name, so any buffer that the ECO round added under another
+name is left out of the share.
+
 Open points
 -----------
 
-* Nothing has been judged on a final database. Hold buffers, tap
-  arrivals, insertion delay and skew fail until the trees, hold repair,
-  routing and sign-off SPEF exist.
+* The tile items (tap arrivals, insertion delay and skew across the
+  hierarchy) need the top's final database and sign-off SPEF.
 * The placed flat figures use estimated parasitics and ideal clocks.
 * 100 drivers stay unannotated in the flat run. They are the
   ``cfg_rdata`` outputs of ``u_engine1`` to ``u_engine3``, which the top
