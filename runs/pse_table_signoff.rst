@@ -67,3 +67,12 @@ known.
 
 The table's settings now select the SRAM clock branch, which this run does
 not contain. Its SRAM clock pins still hang on taps of the register tree.
+
+Run with the open list
+----------------------
+
+The run was repeated on the same databases once the misses above stood in
+the open list (run signoff-table-2). It ends SIGNOFF OPEN with 23 checks
+passing, the record check among them::
+
+   SIGNOFF OPEN pse_table (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical

@@ -221,6 +221,29 @@ tree". Its global route was still in its overflow iterations (17 of
 at most 50) when this record was written, and its repair and detailed
 route are not run yet.
 
+Through to GDS on four router passes
+------------------------------------
+
+To bring the top to a GDS and a whole sign-off run in the time left, the
+repaired database of run tile-repair-2 (engine final views of 09:29, table
+placement views) was routed again with ``TILE_DROUTE_END_ITER=3`` at 5
+threads, in a folder of its own (``build/tile_capped``), and taken through
+``tile_finish.tcl`` and ``tile_gds.py`` by hand with ``TILE_BUILD_DIR``
+(run tile-route-3). The router ran the same four passes as before and
+stopped at 10,510 markers, written to ``5_route_drc.rpt``. The finish
+stage then wrote the final database, DEF, netlist and extracted SPEF::
+
+    worst slack max -104.55
+    worst slack min -75.28
+    tns max -510.27
+
+This is the stage's own report on the partitions' final views, which had
+landed by then. The GDS holds 149 cells with no errors and takes the
+engine's and the table's final GDS. Its copies were put in
+``build/pse_tile`` for the target scripts and flat timing. The layout of
+the partitions in this GDS matches their abstracts, since neither
+partition moved a pin.
+
 Before and after
 ----------------
 
@@ -252,8 +275,10 @@ Open points
   channel's missing 12 rows back from ``cut_rows`` (its halo cuts 2.16 um
   at each edge), give the E1 fence room to the west, and judge a higher
   global-route adjustment on M2 and M4 at global route.
-* No final database, SPEF, GDS or routed picture exists for this pass, and
-  no whole sign-off run was made ("Top sign-off").
+* The final database, SPEF and GDS of run tile-route-3 carry the 10,510
+  router markers, and the picture ``runs/img/pse_tile_route.png`` is made
+  from its DEF. The build of the top on both final views stopped in its
+  global route and is not routed.
 * The ``scan_out`` ports of E1 miss their 400 ps func budget by up to
   135 ps at global route, with the ports on the west edge as the interface
   places them. Only a change of the interface's pin sides, a top register

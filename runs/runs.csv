@@ -71,3 +71,7 @@ tile-place-6,pse_tile,place,ef8ccf7,-0.012,-0.012,0.0100,,,2024.3,9881,as tile-p
 tile-cts-3,pse_tile,cts,ef8ccf7,-0.077,-0.178,0.0084,,,2318.6,12189,all five taps balanced: 15.9 ps apart at SS with the M6 estimate and 44.8 ps with the M5 estimate; table latency 379.7 ps against the engine's 295.7 ps; partition flop mean 519.6 ps SS; register skew 61.8 ps SS; worst path scan_in[54] into the table before the func exception covered it; 1685 HB cells; flow uncommitted
 signoff-engine-3,pse_engine,signoff,3501350,0.002,,-0.003,,0,3783.1,,SIGNOFF OPEN with --record; 25 passed; open slack (hold -2.6 ps) electrical (159 slew pins at SS); power 13.4 mW; drc on 36 of 140 windows
 coverage-freeze,all,coverage,5d8c0d6,,,,,,,,signoff --only coverage at pse_engine pse_table pse_tile: lines and branches 100% at every level (291/127 engine 108/34 table 595/234 tile)
+tile-route-3,pse_tile,route,394e6ff,-0.105,-0.510,-0.075,,10510,,,tile-repair-2 database (engine 09:29 views and table placement views) routed with TILE_DROUTE_END_ITER=3 in build/tile_capped; 4 passes 21372 12751 11962 10510; finish and GDS by hand with TILE_BUILD_DIR; slack from the finish report on the final views
+flat-final,pse_tile,flat,f7ff138,-0.525,,-0.072,,,,,make flat-timing on tile-route-3 with sign-off SPEF of every level; func SS -524.5/-58.3 FF -225.9/-71.9; scan_shift hold -21.1 SS -62.7 FF; skew 204.6 SS 176.0 FF; insertion 656.9 SS
+check-targets-tile,pse_tile,targets,f7ff138,,,,,,,,tap spread 188.4 SS 150.2 FF; insertion 656.9 SS; skew 204.6 SS 176.0 FF; hold buffers 11.07%; channels free space 30.24 um; SLVT 4.41% top 6.14% whole
+signoff-table-2,pse_table,signoff,3501350,-0.110,,0.0075,,108,2340.6,,SIGNOFF OPEN; 23 passed; open ir drc slack clocks electrical, all on the open list; record within 2% of signoff-table-1

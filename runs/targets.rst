@@ -228,6 +228,48 @@ reason given under its outline. Hold buffers are counted by the
 ``hold<N>`` name, so any buffer that the ECO round added under another
 name is left out of the share.
 
+Routed tile
+-----------
+
+``make flat-timing`` and ``make check-targets-tile`` were run on the top of
+run tile-route-3 (router stopped after four passes), with the sign-off
+SPEF of runs signoff-engine-3, the second table run and signoff-tile-1.
+Every session ran, and each failed on negative slack:
+
+==================  ===========  ==========  ==================  ===========
+session             setup (ps)   hold (ps)   flop latency (ps)   skew (ps)
+==================  ===========  ==========  ==================  ===========
+func, SS            -524.5       -58.3       452.2 to 656.9      204.6
+func, FF            -225.9       -71.9       279.5 to 455.4      176.0
+scan_shift, SS      446.6        -21.1       not measured        
+scan_shift, FF      471.8        -62.7       not measured        
+==================  ===========  ==========  ==================  ===========
+
+In scan_shift only 6,926 of 19,327 flops had a propagated clock, so the
+latency items were not measured there. Between partitions at SS, the worst
+setup is -72.4 ps from the top into E0, and the worst hold is -58.3 ps from
+the table into the top at SS and -71.9 ps at FF. Every SRAM input meets
+hold at FF, by 13.8 ps at the least (the low SRAM of table bank 1).
+
+The tile check failed these items:
+
+====================  ==============================================  ==========
+item                  measured                                        limit
+====================  ==============================================  ==========
+tap_arrival           188.4 ps at SS, 150.2 ps at FF (table 116.4 ps,  20 ps
+                      E2 304.8 ps at SS)
+insertion_delay       656.9 ps at SS (455.4 ps at FF passes)          600 ps
+flop_skew             204.6 ps at SS, 176.0 ps at FF                  100 ps
+hold_buffers          11.07% of the top's cell area                   10%
+channels              30.24 um free north of E0 and E1                12 um
+====================  ==============================================  ==========
+
+The SLVT share passes (4.41% at the top and 6.14% over the whole tile),
+and so does the tile's hold-buffer share counted over every level
+(8.94%). The channels between partitions measure 11.66 um side by side and
+10.80 um stacked. The free space that fails lies between the engines' north
+edges and the notch, where the south arm is as tall as the table.
+
 Open points
 -----------
 

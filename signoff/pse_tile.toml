@@ -11,6 +11,17 @@ synth = "$tile_build/1_synth.v"
 odb = "$tile_build/6_final.odb"
 gds = "$tile_build/6_final.gds"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), as the interface note's port table says, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and bits [1:0] of a byte address are ignored, as the interface note's register section says"
+
 [[macro]]
 name = "pse_engine"
 lef = "build/pse_engine/pse_engine.lef"
@@ -32,7 +43,7 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [power]
-sources.VDD = [["M9", 392.160, 40.000], ["M9", 392.160, 80.000], ["M9", 392.160, 120.000], ["M9", 392.160, 160.000], ["M9", 352.160, 40.000], ["M9", 352.160, 80.000], ["M9", 352.160, 120.000], ["M9", 352.160, 160.000], ["M9", 312.160, 40.000], ["M9", 312.160, 80.000], ["M9", 312.160, 120.000], ["M9", 312.160, 160.000], ["M9", 272.160, 40.000], ["M9", 272.160, 80.000], ["M9", 272.160, 120.000], ["M9", 272.160, 160.000], ["M9", 232.160, 40.000], ["M9", 232.160, 80.000], ["M9", 232.160, 120.000], ["M9", 232.160, 160.000], ["M9", 192.160, 40.000], ["M9", 192.160, 80.000], ["M9", 192.160, 120.000], ["M9", 192.160, 160.000], ["M9", 192.160, 200.000], ["M9", 192.160, 240.000], ["M9", 192.160, 280.000], ["M9", 192.160, 320.000], ["M9", 152.160, 40.000], ["M9", 152.160, 80.000], ["M9", 152.160, 120.000], ["M9", 152.160, 160.000], ["M9", 152.160, 200.000], ["M9", 152.160, 240.000], ["M9", 152.160, 280.000], ["M9", 152.160, 320.000], ["M9", 112.160, 40.000], ["M9", 112.160, 80.000], ["M9", 112.160, 120.000], ["M9", 112.160, 160.000], ["M9", 112.160, 200.000], ["M9", 112.160, 240.000], ["M9", 112.160, 280.000], ["M9", 112.160, 320.000], ["M9", 72.160, 40.000], ["M9", 72.160, 80.000], ["M9", 72.160, 120.000], ["M9", 72.160, 160.000], ["M9", 72.160, 200.000], ["M9", 72.160, 240.000], ["M9", 72.160, 280.000], ["M9", 72.160, 320.000], ["M9", 32.160, 40.000], ["M9", 32.160, 80.000], ["M9", 32.160, 120.000], ["M9", 32.160, 160.000], ["M9", 32.160, 200.000], ["M9", 32.160, 240.000], ["M9", 32.160, 280.000], ["M9", 32.160, 320.000]]
+sources.VDD = [["M9", 432.160, 40.000], ["M9", 432.160, 80.000], ["M9", 432.160, 120.000], ["M9", 432.160, 160.000], ["M9", 392.160, 40.000], ["M9", 392.160, 80.000], ["M9", 392.160, 120.000], ["M9", 392.160, 160.000], ["M9", 352.160, 40.000], ["M9", 352.160, 80.000], ["M9", 352.160, 120.000], ["M9", 352.160, 160.000], ["M9", 312.160, 40.000], ["M9", 312.160, 80.000], ["M9", 312.160, 120.000], ["M9", 312.160, 160.000], ["M9", 272.160, 40.000], ["M9", 272.160, 80.000], ["M9", 272.160, 120.000], ["M9", 272.160, 160.000], ["M9", 232.160, 40.000], ["M9", 232.160, 80.000], ["M9", 232.160, 120.000], ["M9", 232.160, 160.000], ["M9", 192.160, 40.000], ["M9", 192.160, 80.000], ["M9", 192.160, 120.000], ["M9", 192.160, 160.000], ["M9", 192.160, 200.000], ["M9", 192.160, 240.000], ["M9", 192.160, 280.000], ["M9", 192.160, 320.000], ["M9", 152.160, 40.000], ["M9", 152.160, 80.000], ["M9", 152.160, 120.000], ["M9", 152.160, 160.000], ["M9", 152.160, 200.000], ["M9", 152.160, 240.000], ["M9", 152.160, 280.000], ["M9", 152.160, 320.000], ["M9", 112.160, 40.000], ["M9", 112.160, 80.000], ["M9", 112.160, 120.000], ["M9", 112.160, 160.000], ["M9", 112.160, 200.000], ["M9", 112.160, 240.000], ["M9", 112.160, 280.000], ["M9", 112.160, 320.000], ["M9", 72.160, 40.000], ["M9", 72.160, 80.000], ["M9", 72.160, 120.000], ["M9", 72.160, 160.000], ["M9", 72.160, 200.000], ["M9", 72.160, 240.000], ["M9", 72.160, 280.000], ["M9", 72.160, 320.000], ["M9", 32.160, 40.000], ["M9", 32.160, 80.000], ["M9", 32.160, 120.000], ["M9", 32.160, 160.000], ["M9", 32.160, 200.000], ["M9", 32.160, 240.000], ["M9", 32.160, 280.000], ["M9", 32.160, 320.000]]
 sources.VSS = [["M9", 412.160, 40.000], ["M9", 412.160, 80.000], ["M9", 412.160, 120.000], ["M9", 412.160, 160.000], ["M9", 372.160, 40.000], ["M9", 372.160, 80.000], ["M9", 372.160, 120.000], ["M9", 372.160, 160.000], ["M9", 332.160, 40.000], ["M9", 332.160, 80.000], ["M9", 332.160, 120.000], ["M9", 332.160, 160.000], ["M9", 292.160, 40.000], ["M9", 292.160, 80.000], ["M9", 292.160, 120.000], ["M9", 292.160, 160.000], ["M9", 252.160, 40.000], ["M9", 252.160, 80.000], ["M9", 252.160, 120.000], ["M9", 252.160, 160.000], ["M9", 212.160, 40.000], ["M9", 212.160, 80.000], ["M9", 212.160, 120.000], ["M9", 212.160, 160.000], ["M9", 212.160, 200.000], ["M9", 212.160, 240.000], ["M9", 212.160, 280.000], ["M9", 212.160, 320.000], ["M9", 172.160, 40.000], ["M9", 172.160, 80.000], ["M9", 172.160, 120.000], ["M9", 172.160, 160.000], ["M9", 172.160, 200.000], ["M9", 172.160, 240.000], ["M9", 172.160, 280.000], ["M9", 172.160, 320.000], ["M9", 132.160, 40.000], ["M9", 132.160, 80.000], ["M9", 132.160, 120.000], ["M9", 132.160, 160.000], ["M9", 132.160, 200.000], ["M9", 132.160, 240.000], ["M9", 132.160, 280.000], ["M9", 132.160, 320.000], ["M9", 92.160, 40.000], ["M9", 92.160, 80.000], ["M9", 92.160, 120.000], ["M9", 92.160, 160.000], ["M9", 92.160, 200.000], ["M9", 92.160, 240.000], ["M9", 92.160, 280.000], ["M9", 92.160, 320.000], ["M9", 52.160, 40.000], ["M9", 52.160, 80.000], ["M9", 52.160, 120.000], ["M9", 52.160, 160.000], ["M9", 52.160, 200.000], ["M9", 52.160, 240.000], ["M9", 52.160, 280.000], ["M9", 52.160, 320.000], ["M9", 12.160, 40.000], ["M9", 12.160, 80.000], ["M9", 12.160, 120.000], ["M9", 12.160, 160.000], ["M9", 12.160, 200.000], ["M9", 12.160, 240.000], ["M9", 12.160, 280.000], ["M9", 12.160, 320.000]]
 
 [[mode]]
@@ -48,6 +59,15 @@ scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchronizer in their own domain"
+
+# In func, scan_en holds every scan flop on D, so nothing that the scan ports drive into a partition's chain is ever
+# captured. The SDC makes those paths false in func and times them in scan_shift.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in", "u_table.scan_in"]
+modes = ["func"]
+reason = "chain inputs of the partitions, which scan_en = 0 keeps from every capture in func; timed in scan_shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

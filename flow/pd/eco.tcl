@@ -66,6 +66,17 @@ proc eco_summary {tag drc_file} {
   close $report
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 # NETLIST SNAPSHOT
 # Cells that keep their master and place are locked while the new ones are legalized, and every net whose pins
 # changed or moved loses its wires.
@@ -80,14 +91,7 @@ proc snapshot {} {
     if {[$net isSpecial]} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
+    dict set nets [$net getName] [net_pins $net]
   }
   return [list $cells $nets]
 }
@@ -335,14 +339,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[$net isSpecial] || [dict exists $reroute $name]} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
       dict set reroute $name $net
     }
   }

@@ -213,3 +213,20 @@ proc join_fences {} {
   }
   puts "fences: $joined cells joined a station fence"
 }
+
+# REPAIR CONSTRAINTS
+# Global route and the repair stage time the shift paths at the functional clock with scan_en free, so that they
+# get hold repair too, and the partitions without a built tree are left out.
+proc read_repair_constraints {} {
+  global sdc_file max_slew platform_dir dont_use_cells scan_flops
+  set ::clock_tree_built 1
+  set ::scan_enable_free 1
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $sdc_file
+  set_max_transition $max_slew [current_design]
+  set_false_path -from [get_ports scan_en]
+  skip_unbuilt_partitions
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  unset_dont_use $scan_flops
+}

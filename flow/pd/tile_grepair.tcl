@@ -6,16 +6,7 @@ set_thread_count $::env(THREADS)
 read_db $build_dir/5_1_groute.odb
 read_tile_corners
 
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $sdc_file
-set_max_transition $max_slew [current_design]
-set_false_path -from [get_ports scan_en]
-skip_unbuilt_partitions
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-unset_dont_use $scan_flops
+read_repair_constraints
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 estimate_parasitics -global_routing
 
