@@ -21,7 +21,7 @@ Results
 =============  ==========================  ==========================
 check          first pass (tile-route-1)   tile-route-3
 =============  ==========================  ==========================
-checks passed  17                          TILE_PASSED
+checks passed  17                          19
 structure      fail (AXI4-Lite bits)       pass
 crossings      fail (48 chain inputs)      pass
 macros         fail (abstracts changed)    fail (abstracts changed)
@@ -35,7 +35,7 @@ slew pins, SS  301                         170
 clocks         port skew 73.9 ps, clock    port skew 74.6 ps
                pin slew 249 ps at TT
 mutants        25 of 30 (open)             25 of 30 (open)
-verdict        SIGNOFF FAIL                TILE_VERDICT
+verdict        SIGNOFF FAIL                SIGNOFF FAIL
 =============  ==========================  ==========================
 
 The structure and crossing failures of the first run came from the
@@ -47,6 +47,12 @@ scan ports into the partitions' chains are false in func by the SDC, which
 made them asynchronous inputs to the crossing check. They now have a
 ``[[crossing]]`` entry for func, with the reason that ``scan_en`` keeps
 every chain input from a capture there.
+
+The second run read the open list as it stood when the run began, before
+the rows for its own misses were written, so it ends FAIL rather than
+OPEN::
+
+   SIGNOFF FAIL pse_tile (not signed off): 19 passed; failed: macros, routing, ir, lvs, slack, clocks, electrical; open: mutants, drc, levels
 
 Causes
 ------

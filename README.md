@@ -17,10 +17,11 @@ north-east corner for the cluster's cache slice.
 The design is **not signed off**. Every level is routed to GDS and has a
 whole sign-off run on record, and the RTL is frozen (runs/rtl_freeze.rst).
 The engine ends SIGNOFF OPEN with 25 checks passing, after an ECO round on
-its extracted parasitics. The table ends SIGNOFF OPEN with 23 checks passing. The top was routed
-with the router stopped after four passes at 10,510 markers and ends
-TILE_VERDICT. The table below gives each target against the latest measured
-figure.
+its extracted parasitics, and the table ends SIGNOFF OPEN with 23. The top
+was routed with the router stopped after four passes at 10,510 markers,
+and its run ends SIGNOFF FAIL with 19 checks passing. Its misses now stand
+on the open list. The table below gives each target against the latest
+measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -47,7 +48,7 @@ figure.
 | detailed route markers | none | engine 0 after the ECO, table 0, top 10,510 after four passes (open) | eco-engine-1, eco-table-2, tile-route-3 |
 | static IR drop | 0.5% in a partition, 2.0% at the top | engine passes; table 6.95% at an SRAM clock buffer; top 6.51% (open) | sign-off runs |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| sign-off | SIGNOFF PASS at every level | engine OPEN, table SIGNOFF OPEN with 23 checks passing, top TILE_VERDICT | runs/signoff.csv |
+| sign-off | SIGNOFF PASS at every level | engine OPEN, table SIGNOFF OPEN with 23 checks passing, top FAIL with 19 checks passing | runs/signoff.csv |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
