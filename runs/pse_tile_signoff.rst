@@ -54,6 +54,10 @@ OPEN::
 
    SIGNOFF FAIL pse_tile (not signed off): 19 passed; failed: macros, routing, ir, lvs, slack, clocks, electrical; open: mutants, drc, levels
 
+A run of only those checks and ``levels`` on the same files, with the
+rows in place (``--only macros,routing,ir,lvs,slack,clocks,electrical,levels``),
+found each of them OPEN. It is a partial run and signs nothing off.
+
 Causes
 ------
 

@@ -76,3 +76,4 @@ flat-final,pse_tile,flat,f7ff138,-0.525,,-0.072,,,,,make flat-timing on tile-rou
 check-targets-tile,pse_tile,targets,f7ff138,,,,,,,,tap spread 188.4 SS 150.2 FF; insertion 656.9 SS; skew 204.6 SS 176.0 FF; hold buffers 11.07%; channels free space 30.24 um; SLVT 4.41% top 6.14% whole
 signoff-table-2,pse_table,signoff,3501350,-0.110,,0.0075,,108,2340.6,,SIGNOFF OPEN; 23 passed; open ir drc slack clocks electrical, all on the open list; record within 2% of signoff-table-1
 signoff-tile-1,pse_tile,signoff,b1d8a42,-0.093,,-0.075,,,2512.8,,SIGNOFF FAIL on tile-route-3 with --record; 19 passed; failed macros routing ir lvs slack clocks electrical (open list written after the run began); open mutants drc levels; power 59.4 mW
+signoff-tile-pending,pse_tile,signoff,c327855,,,,,,,,--only macros routing ir lvs slack clocks electrical levels on tile-route-3 with the open list in place: all eight OPEN; SIGNOFF PARTIAL
