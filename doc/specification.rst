@@ -246,6 +246,12 @@ Placement rules:
   its west end. That edge faces the south strip for E0 and E1 and the
   table for E2 and E3, and its west end lies next to the table in all four
   places.
+* E0 and E1 stand as high as the notch allows. The free space over them,
+  with the die's margin, is one stacked channel wide (10.8 um), and the
+  strip under their pins is 41.04 um deep against 21.6 um under the table.
+  The table's returns, the collector and the packet bus to E1 all meet
+  there, and with E0 and E1 on the table's line the top's detailed route
+  did not converge in that strip.
 * An engine stacks its two SRAMs along its east edge in R0, so that their
   pins (all on the macro's left edge, on M4) face the array.
 * The table places its SRAM row along its north side with the crossbar

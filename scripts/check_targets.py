@@ -268,6 +268,11 @@ def check_channels(report, block, settings_path):
         (core.xMin(), core.yMin(), core.xMax(), core.yMin() + round(settings["south_strip_height"] * dbu)),
         (core.xMin(), core.yMin(), core.xMin() + round(settings["west_strip_width"] * dbu), core.yMax()),
     ]
+    # A partition with nothing under it stands on the strip, which reaches up to its south edge.
+    for name, (x0, y0, x1, y1) in partitions.items():
+        under = [other for other in partitions.values() if other[1] < y0 and other[0] < x1 and x0 < other[2]]
+        if not under and y0 > strips[0][3]:
+            strips.append((x0, core.yMin(), x1, y0))
     outline = [(point.x(), point.y()) for point in block.getDieAreaPolygon().getPoints()]
     if len(outline) > 1 and outline[0] == outline[-1]:
         outline.pop()

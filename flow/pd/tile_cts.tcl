@@ -176,8 +176,8 @@ check_placement
 
 # REPAIR AFTER THE TREE
 # The SDC is read again so that the port budgets count from the built tree.
-# scan_en is left free, so that shift paths get hold repair, and its own paths
-# are not timed here.
+# scan_en is left free, as in the later repairs, and its own paths are not
+# timed here.
 set ::scan_enable_free 1
 read_sdc $sdc_file
 set_false_path -from [get_ports scan_en]
@@ -188,12 +188,9 @@ join_fences
 detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-# The pads scale with the cells and the leaf trees partly with the wire, so
-# the gated and area trees drift apart at FF by up to 60 ps. The delay cells
-# that the platform bars are freed for hold repair alone.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+# Hold waits for the repair at global route. On placement parasitics this
+# stage added about 1,700 hold cells, and the top ended above 10% of its cell
+# area in hold cells; repaired at global route alone it ends below.
 join_fences
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring

@@ -73,9 +73,15 @@ set table_y [snap [expr {$core_y0 + $south_strip_height}] $grid_y]
 set east_x [snap [expr {$table_x + $table_w + $channel_width}] $grid_x]
 set north_y [snap [expr {$table_y + $table_h + $channel_height}] $grid_y]
 
+# E0 and E1 stand as high as the notch allows, leaving free space over them
+# one stacked channel wide with the die's margin. Their pins face south, and
+# on the table's line the strip under them was 24 um deep where the table's
+# returns, the collector and the packet bus meet.
+set east_y [snap [expr {max($table_y, $table_y + $table_h - $engine_h - $channel_height + $core_margin)}] $grid_y]
+
 dict set slot u_table [list $table_x $table_y]
-dict set slot u_engine0 [list $east_x $table_y]
-dict set slot u_engine1 [list [snap [expr {$east_x + $engine_w + $channel_width}] $grid_x] $table_y]
+dict set slot u_engine0 [list $east_x $east_y]
+dict set slot u_engine1 [list [snap [expr {$east_x + $engine_w + $channel_width}] $grid_x] $east_y]
 dict set slot u_engine2 [list $table_x $north_y]
 dict set slot u_engine3 [list [snap [expr {$table_x + $engine_w + $channel_width}] $grid_x] $north_y]
 
@@ -214,9 +220,9 @@ proc pin_centroid {inst} {
 set channels [channel_boxes $block]
 foreach name $engine_instances {
   set engine_box [inst_box [$block findInst $name]]
-  if {abs([lindex $engine_box 1] - $table_y) < 0.01} {
+  if {abs([lindex $engine_box 1] - $east_y) < 0.01} {
     lassign $engine_box x0 y0 x1 y1
-    lappend channels [list [list $x0 $core_y0 $x1 $y0] $name south_strip]
+    lappend channels [list [list $x0 [expr {max($core_y0, $y0 - $south_strip_height)}] $x1 $y0] $name south_strip]
   }
 }
 

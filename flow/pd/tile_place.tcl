@@ -252,6 +252,10 @@ foreach inst [$block getInsts] {
 set inset [ord::microns_to_dbu 4.0]
 set strip_top [expr {[ord::microns_to_dbu [expr {$core_margin + $south_strip_height - [lindex $macro_halo 1]}]] - $inset}]
 set strip_right [expr {[ord::microns_to_dbu [expr {$core_margin + $west_strip_width - [lindex $macro_halo 0]}]] - $inset}]
+# E0 and E1 stand higher than the table, so what lies over them or between
+# them goes down to the strip under their own south edge.
+set halo_y [ord::microns_to_dbu [lindex $macro_halo 1]]
+set table_top [[[$block findInst $table_instance] getBBox] yMax]
 set evicted 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|TAP)} [[$inst getMaster] getName]]} {
@@ -261,10 +265,14 @@ foreach inst [$block getInsts] {
   foreach area_box $keep_out {
     lassign $area_box x0 y0 x1 y1
     if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
-      set down [expr {[$cell yMax] - $strip_top}]
+      set floor $strip_top
+      if {$y0 > $strip_top && $y0 < $table_top} {
+        set floor [expr {$y0 - $halo_y - $inset}]
+      }
+      set down [expr {[$cell yMax] - $floor}]
       set left [expr {[$cell xMax] - $strip_right}]
       if {$down <= $left} {
-        $inst setLocation [$cell xMin] [expr {$strip_top - [$cell getDY]}]
+        $inst setLocation [$cell xMin] [expr {$floor - [$cell getDY]}]
       } else {
         $inst setLocation [expr {$strip_right - [$cell getDX]}] [$cell yMin]
       }
@@ -293,6 +301,55 @@ foreach entry $lifted {
 # REPAIR AND LEGALIZE
 # Repair puts buffers along the straight line between pins, often over a
 # partition and far from any row, hence the wide displacement limit.
+# The legalizer drops those over the table, E0 and E1 into the rows right
+# under the south edge, which under E0 filled to 97% while the rows below
+# stayed nearly empty. So each buffer whose nearest side is the south edge
+# first goes straight down into the upper half of the strip, deeper the
+# higher it stood.
+proc spread_below_partitions {} {
+  global core_margin macro_halo
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set standing {}
+  foreach box $partitions {
+    lassign $box x0 y0 x1 y1
+    set beneath [lmap other $partitions {
+      expr {[lindex $other 3] <= $y0 && [lindex $other 0] < $x1 && $x0 < [lindex $other 2]}
+    }]
+    if {1 ni $beneath} {
+      lappend standing $box
+    }
+  }
+  set floor [ord::microns_to_dbu $core_margin]
+  set halo [ord::microns_to_dbu [lindex $macro_halo 1]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $standing {
+      lassign $box x0 y0 x1 y1
+      set rise [expr {$y - $y0}]
+      if {$x < $x0 || $x >= $x1 || $rise < 0 || $y >= $y1 || $rise > min($y1 - $y, $x - $x0, $x1 - $x)} {
+        continue
+      }
+      set top [expr {$y0 - $halo - [[$inst getMaster] getHeight]}]
+      set reach [expr {min($y1 - $y0, $x1 - $x0) / 2.0}]
+      $inst setLocation $x [expr {$top - round($rise / $reach * ($top - $floor) / 2.0)}]
+      incr moved
+      break
+    }
+  }
+  puts "repeaters: $moved moved from over the partitions into the strip"
+}
+
 # scan_en is a constant under the functional case analysis, and repair skips
 # it unless the case is lifted. Unbuffered, its 2,689 loads give a slew of
 # about 77 ns.
@@ -300,14 +357,17 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+spread_below_partitions
 detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 10
+spread_below_partitions
 detailed_placement -max_displacement {1000 400}
 # The last repair_design pass removes the slew violations that the
 # legalizer leaves on nets whose buffers it moved.
 estimate_parasitics -placement
 repair_design
+spread_below_partitions
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
