@@ -74,6 +74,12 @@ report_parasitic_annotation
 set ::env(SIGNOFF_MODE) $mode
 set clock_tree_built [expr {$stage eq "final"}]
 read_sdc flow/sdc/pse_tile.sdc
+# The func exception on the partitions' scan_in pins ends its paths at the
+# pins of the partition views. Here those pins are hierarchical and end no
+# path, so the same paths are made false through them.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}] -through [get_pins {u_engine*/scan_in[*] u_table/scan_in[*]}]
+}
 # The partition constraints are not read in the flat run, so their 10% derate
 # on the typical-only SRAM views is repeated here.
 foreach sram {fakeram7_64x256 fakeram_256x128} {
