@@ -155,10 +155,16 @@ $(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_rout
 	grep '^eco ' $(PD_LOG)
 
 # FINISH
-# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS.
+# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS. The engine is finished from
+# its routed database. Its ECO round reroutes about 900 nets in a core that is 56% full, and on the route that
+# this flow makes it stalled at 576 markers against the route's 2 (run clean-engine-eco-2).
+FINISH_STAGE_pse_engine = 5_route
+FINISH_STAGE_pse_table = 5_2_eco
+$(BUILD)/pse_engine/6_final.odb: $(BUILD)/pse_engine/$(FINISH_STAGE_pse_engine).odb
+$(BUILD)/pse_table/6_final.odb: $(BUILD)/pse_table/$(FINISH_STAGE_pse_table).odb
 $(PD_LEVELS:%=$(BUILD)/%/6_final.odb): LEVEL = $*
-$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): private PD_ENV += FINISH_DB=$(BUILD)/$(LEVEL)/5_2_eco.odb
-$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): $(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_eco.odb flow/pd/finish.tcl flow/pd/%.cfg.tcl \
+$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): private PD_ENV += FINISH_DB=$(BUILD)/$(LEVEL)/$(FINISH_STAGE_$(LEVEL)).odb
+$(PD_LEVELS:%=$(BUILD)/%/6_final.odb): $(BUILD)/%/6_final.odb: flow/pd/finish.tcl flow/pd/%.cfg.tcl \
   flow/sdc/%.sdc $(PD_BACKEND)
 	$(PD_TCL) flow/pd/finish.tcl $(PD_CHECK)
 	head -n 4 $(@D)/6_final.rpt
