@@ -97,3 +97,13 @@ check-targets-tile-2,pse_tile,targets,5ae30d4,,,,,,,,tap spread 89.8 SS 88.5 FF 
 floorplan-tile-4,pse_tile,floorplan,5ae30d4,,,,,,,,check_floorplan.py on 5_2_repair.odb of tile-repair-4: 1 miss, four logic cells in the table to E0 channel (a collector clock gate among them); on 6_final.odb the script stops on a routed net's wire bounds
 signoff-tile-2-macros,pse_tile,signoff,5ae30d4,,,,,,,,--only macros on the layout of tile-route-6 with the engine abstract written again and its row removed: 11 of 11 passed; SIGNOFF PARTIAL
 clean-engine-eco-retry,pse_engine,eco,ffc7581,-0.0089,-0.0109,0.0032,,824,,,ECO stage in the clean clone with -allow_congestion on its incremental global route (not committed); detailed route 8863 and 824 markers after two passes; killed by the kernel for memory in its third pass while flat timing and a sign-off run ran beside it
+tile-place-8,pse_tile,place,b7441a0,0.0002,0.000,0.0093,,,,,E0 and E1 raised to y = 41.04 um on the previous pass's engine and table views (not rebuildable); wire buffers that repair placed over E0 filled the rows under its south edge to 97%; flow uncommitted
+tile-repair-5,pse_tile,route,b7441a0,-0.0167,-0.0167,0.0094,0,,,,global route of tile-place-8: 0 overflow after 27 iterations and demand 909718 (990509 in tile-repair-4); 593 hold cells at repair and 2264 in all (10.14% of the top's cell area); worst setup u_table to scan_out[53]; flow uncommitted
+tile-route-7,pse_tile,route,b7441a0,,,,,1080,,,detailed route of tile-repair-5 stopped in its ninth pass (12335 5060 4593 2367 1935 1436 1203 1080); 449 of the 1080 in x 280-320 y 20-40 um on the rows of wire buffers under E0; flow uncommitted
+tile-repair-6,pse_tile,route,b7441a0,-0.0315,-0.0315,0.0100,0,,,,as tile-repair-5 without the tree stage's hold repair: 2102 hold cells in all (9.48%); worst setup u_engine1 to scan_out[21]; detailed route 13847 5724 5383 after three passes then stopped; flow uncommitted
+tile-place-9,pse_tile,place,bc29f74,0.0004,0.000,0.0093,,,,,E0 and E1 at y = 43.2 um; 1518 repair buffers moved from over the table and E0 into the strip before legalization; previous pass's engine and table views
+tile-repair-7,pse_tile,route,bc29f74,0.0104,0.000,0.0100,0,,,,global route of tile-place-9: 0 overflow after 17 iterations and demand 876948; 1786 and 48 hold cells in two rounds and none at the tree stage; 1833 in the database (8.39% of the top's cell area)
+clean-engine-eco-2,pse_engine,eco,b7441a0,,,,,576,,,ECO stage in the clean clone on the route of run clean-partitions with -allow_congestion (not committed) at four threads; 8863 and 824 markers then DRT-1231 on pattern_mask[72] restarted the route; 15408 4314 3688 824 647 582 and then 576 for eight passes; stopped; the flow now finishes the engine from its routed database
+final-engine-2,pse_engine,finish,13c940e,-0.0089,-0.0109,0.0032,,2,3772.4,,make in the clean clone: finish from the routed database of run clean-partitions; GDS 97 cells 0 errors; SS TT FF views one session a corner; abstract 109415 bytes
+signoff-engine-4,pse_engine,signoff,13c940e,-0.0089,,0.0032,,2,3772.4,,SIGNOFF FAIL with --record in the clean clone; 23 passed; failed routing (two M4 markers at an SRAM's read_data pins) slack (setup -8.9 ps on lkp_rsp_data[62]; the hold row had nothing under it) electrical (slew 256 pins at SS; 10 scan_out ports unbuffered); --only routing,slack,electrical with the rows updated: all three OPEN
+signoff-table-3,pse_table,signoff,13c940e,-0.110,,0.0075,,108,2340.6,,SIGNOFF OPEN with --record in the clean clone on the table rebuilt there byte for byte; 21 passed; open ir drc slack clocks electrical, the same figures as signoff-table-2

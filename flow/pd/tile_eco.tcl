@@ -143,8 +143,36 @@ dict for {name net} $reroute {
 puts "tile eco: [llength $changed] cells changed, [dict size $reroute] nets to route again"
 
 # ROUTE
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net that it
+# tears up near the new wiring, as the engine's ECO round did. That net loses
+# its wires as well, and the route starts again, at most three times.
+set stuck {}
+for {set attempt 1} {1} {incr attempt} {
+  if {$attempt > 1} {
+    global_route -start_incremental
+    foreach pin $stuck {
+      set iterm [$block findITerm $pin]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+  set command [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1]
+  if {![catch {tee -file $build_dir/logs/5_2_eco_route.log $command} message]} {
+    break
+  }
+  set channel [open $build_dir/logs/5_2_eco_route.log]
+  set stuck [lmap {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+)} [read $channel]] {set pin}]
+  close $channel
+  if {$stuck eq {} || $attempt >= 3} {
+    error $message
+  }
+  puts "tile eco: route attempt $attempt stopped on [join $stuck {, }]"
+}
 write_db $build_dir/5_2_eco.odb
 
 # TIMING AFTER THE ECO
