@@ -146,6 +146,9 @@ puts "tile eco: [llength $changed] cells changed, [dict size $reroute] nets to r
 # The router can stop with DRT-1231 on a pin of an untouched net that it
 # tears up near the new wiring, as the engine's ECO round did. That net loses
 # its wires as well, and the route starts again, at most three times.
+# The router stops after ten passes. The markers that the route stage could
+# not clear stay where they are, and every further pass only revisits them.
+set eco_route_end_iter 9
 set stuck {}
 for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 1} {
@@ -161,7 +164,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-  set command [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1]
+  set command [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_end_iter]
   if {![catch {tee -file $build_dir/logs/5_2_eco_route.log $command} message]} {
     break
   }
