@@ -61,3 +61,33 @@ detailed route             8,863 and 824 markers after its first two passes;
 The retry did not finish, so it is not known whether ``-allow_congestion``
 alone lets the engine's ECO stage through, and the change is not in the
 flow.
+
+Second run, the whole tile
+--------------------------
+
+The same clone was brought to commit 013b34a for a second run. Between
+ffc7581 and that commit the partitions' flow files are the same in content,
+apart from the make rule that now finishes the engine from its routed
+database, and the only other change under ``flow/scan`` adds rules for the
+routed databases. The checkout's own file dates were therefore set back, so
+that ``make`` kept the partition stages that the first run had built (the
+engine up to its route, the whole table) and rebuilt what the changes call
+for: the engine's finish, GDS, views and picture, and the whole top from
+synthesis on (runs final-engine-2 and signoff-engine-4, and the top in *Top
+routing, fourth pass*). ``make`` ran with ``-o FORCE``, so that the
+synthesis stamps, which ``FORCE`` recomputes every time, did not make it
+consider every stage out of date in a dry run; the stamps were computed
+first and were unchanged.
+
+The engine's ECO stage of the first run was retried there first, as in the
+table below (run clean-engine-eco-2), and the flow then dropped it.
+
+=========================  ================================================
+step                       result
+=========================  ================================================
+incremental global route   finished with ``-allow_congestion``
+detailed route             8,863 and 824 markers; DRT-1231 on
+                           ``pattern_mask[72]`` restarted the route, which
+                           read 15,408, 4,314, 3,688, 824, 647 and 582 and
+                           then 576 for eight passes; stopped
+=========================  ================================================

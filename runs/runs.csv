@@ -107,3 +107,8 @@ clean-engine-eco-2,pse_engine,eco,b7441a0,,,,,576,,,ECO stage in the clean clone
 final-engine-2,pse_engine,finish,13c940e,-0.0089,-0.0109,0.0032,,2,3772.4,,make in the clean clone: finish from the routed database of run clean-partitions; GDS 97 cells 0 errors; SS TT FF views one session a corner; abstract 109415 bytes
 signoff-engine-4,pse_engine,signoff,13c940e,-0.0089,,0.0032,,2,3772.4,,SIGNOFF FAIL with --record in the clean clone; 23 passed; failed routing (two M4 markers at an SRAM's read_data pins) slack (setup -8.9 ps on lkp_rsp_data[62]; the hold row had nothing under it) electrical (slew 256 pins at SS; 10 scan_out ports unbuffered); --only routing,slack,electrical with the rows updated: all three OPEN
 signoff-table-3,pse_table,signoff,13c940e,-0.110,,0.0075,,108,2340.6,,SIGNOFF OPEN with --record in the clean clone on the table rebuilt there byte for byte; 21 passed; open ir drc slack clocks electrical, the same figures as signoff-table-2
+scan-final-2,all,scan,013b34a,,,,,,,,make in the clean clone: stitched and routed databases of the engine (10 chains 3536 flops) and table (8 chains 2509 flops) and the crossed-chain case; every chain shifted its pattern through and the crossed pair was named
+check-targets-engine-2,pse_engine,targets,013b34a,,,,,,,,final database of run final-engine-2: utilization 55.98% (miss; open row) SLVT 5.58% hold cells 9.14%; table unchanged: 41.01% 10.87% 4.73%
+signoff-engine-5,pse_engine,signoff,013b34a,-0.0089,,0.0032,,2,3772.4,,SIGNOFF OPEN with --record in the clean clone after the open rows of signoff-engine-4 were written; 23 passed; open routing slack electrical
+tile-place-10,pse_tile,place,013b34a,0.0056,0.000,0.0093,,,,,make in the clean clone on the rebuilt engine and table; 1515 repair buffers moved from over the partitions into the strip; H-tree taps 19.0 ps apart at SS
+tile-repair-8,pse_tile,route,013b34a,0.0174,0.000,0.0100,0,,,,global route 0 overflow after 11 iterations demand 862615; repair 1317 and 33 hold insertions; 2205 hold cells (9.94% of the top's cell area)

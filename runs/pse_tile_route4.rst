@@ -1,0 +1,112 @@
+Top routing, fourth pass
+========================
+
+The third pass (see "Top routing, third pass") left the top's detailed
+route stuck at E0's west end, and the engine that the top used could not be
+rebuilt from the committed flow. This pass moved E0 and E1, changed where the
+top's repeaters and hold cells go, finished the engine from its routed
+database, and then built the top from a clean checkout on the rebuilt
+partitions.
+
+Why the strip under E0 did not route
+------------------------------------
+
+We counted the global route's guides across a vertical cut at x = 245 um,
+under E0's west end, on the database of run tile-repair-4::
+
+    layer   in the strip (y 0 to 23.76 um)   over E0 (y 23.76 to 160 um)
+    M2      520                              10
+    M4      489                              15
+    M6      335                              147
+
+M4 in the 23.76 um strip has about 495 tracks, so the cut was full while M6
+over E0 was mostly empty. 361 of the nets across it are the table's returns
+to E0 and E1, and the rest are the collector, its hold cells and E0's
+results. In the 4 um bins of the markers, the rows right under E0's south
+edge were 60% to 97% full and the rows at the bottom of the strip under 20%.
+
+E0 and E1 are on the table's line only because the floorplan put them
+there. Above them, under the notch, lay 30.24 um of free space, which the
+target check reported as a channel miss.
+
+Fixes
+-----
+
+* E0 and E1 now stand 19.44 um higher (y = 43.2 um). The free space over
+  them is 8.64 um plus the die's margin, 10.8 um in all, and the strip
+  under their pins is 41.04 um deep. The outline does not change.
+* Repair puts buffers on the straight line between pins, and for the
+  returns and the packet bus to E1 that line crosses E0. The legalizer
+  moved them into the nearest rows, right under E0's edge. Each buffer whose
+  nearest side is the south edge of the table, E0 or E1 now first moves
+  straight down into the upper half of the strip, deeper the higher it
+  stood, and is legalized there (1,515 buffers in the final run).
+* The tree stage no longer repairs hold. On placement parasitics it had
+  added about 1,700 hold cells, and the repair at global route fixes hold
+  on its own.
+
+The cells that stations hold in E1's fence keep a band of the strip's old
+height, 21.6 um, under E1's edge, so the rows below stay open to other
+cells.
+
+Trials
+------
+
+The trials ran on the engine and table views of the third pass, by the stage
+scripts in a folder of their own, at six threads (five for the detailed
+route of run tile-repair-6)::
+
+    run             change                      HB cells  setup/hold   markers after passes 0 to 7
+    tile-repair-4   third pass                  2,757     +5.0/+10.0   24196 15561 14773 12654 11881 11430 11025
+    tile-repair-5   E0, E1 at 41.04 um          2,264     -16.7/+9.4   12335 5060 4593 2367 1935 1436 1203 1080
+    tile-repair-6   and no hold at tree stage   2,102     -31.5/+10.0  13847 5724 5383
+    tile-repair-7   E0, E1 at 43.2 um, spread,  1,833     +10.4/+10.0  10647 2951 2460 878 505 406 361 343
+                    no hold at tree stage
+
+Setup and hold are at global route after repair, in ps. The negative setup
+figures are scan_out ports on the west edge, fed from E1 and the table
+across the die, in the func mode. The hold cells are 11.82%, 10.14%, 9.48%
+and 8.39% of the top's cell area. Global route reached 0 overflow in all of
+them; its demand fell from 990,509 to 876,948. In run tile-route-7 449 of
+the last 1,080 markers stood in x = 280 to 320 um, y = 20 to 40 um, on rows
+of wire buffers under E0, which led to the spread. The detailed routes of
+these trials were stopped once they had shown the trend. The 343 left in the
+route of run tile-repair-7 were on M6 and M7 near E1's pins.
+
+The engine from committed files
+-------------------------------
+
+The clean checkout of the third pass stopped in the engine's ECO stage with
+GRT-0232. With ``-allow_congestion`` on its incremental global route (not
+committed) the round rerouted 924 nets: 8,863 and 824 markers after two
+passes, then DRT-1231 on ``pattern_mask[72]`` restarted the route, which
+read 15,408, 4,314, 3,688, 824, 647 and 582 markers and then stood at 576
+for eight passes (run clean-engine-eco-2). The route itself had left 2.
+The flow now finishes the engine from its routed database, and the table
+keeps its ECO round, which rebuilds byte for byte. The engine's finish
+report::
+
+    SS max -8.9
+    FF min 3.2
+
+Final run
+---------
+
+The top was then built by ``make`` from a clean checkout of commit
+013b34a on the partitions rebuilt there (see *Partitions from a clean
+checkout*), at six threads. Placement moved 1,515 repair buffers from over
+the partitions into the strip and ended at +5.6 ps setup. The H-tree's taps
+are 19.0 ps apart at SS. Global route reached 0 overflow after 11 iterations
+with a demand of 862,615, and its repair ended at +17.4 ps setup and
++10.0 ps hold, with 2,205 hold cells, 9.94% of the top's cell area (run
+tile-repair-8).
+
+The detailed route ran without a limit on its passes (run tile-route-8)::
+
+    pass      0     1     2     3     4    5    6    7    8    9
+    markers   9992  3720  3017  1260  840  749  674  572  497  442
+    pass      10    14    17    20    25    30    35    40    44
+    markers   266   221   523   268   549   257   365   285   326
+
+From its eleventh pass on it stayed between about 220 and 570 markers, the
+rises coming where the router changes how widely it tears up.
