@@ -108,5 +108,62 @@ The detailed route ran without a limit on its passes (run tile-route-8)::
     pass      10    14    17    20    25    30    35    40    44
     markers   266   221   523   268   549   257   365   285   326
 
-From its eleventh pass on it stayed between about 220 and 570 markers, the
-rises coming where the router changes how widely it tears up.
+From its eleventh pass on it stayed between about 220 and 590 markers, the
+rises coming where the router changes how widely it tears up, and its passes
+grew to five minutes. It was stopped in its fiftieth pass (592 markers after
+pass 49), so the ``make`` run ended there, before the ECO stage.
+
+For a GDS and a sign-off run in the time left, the repaired database was
+routed again by the stage script with ``TILE_DROUTE_END_ITER=10``, eleven
+passes, in ``build/pse_tile/cap`` of the clean clone (run tile-route-9), and
+taken through ``tile_finish.tcl`` with ``TILE_FINISH_DB`` and
+``tile_gds.py`` by hand. The ECO stage was not run; its routing step has
+still not run on any top.
+
+Its eleven passes repeat those of run tile-route-8 and end at 266
+markers. Most of them are on M6 and M7 along the south edges of E0 and E1
+(x = 233 to 420 um, y = 40 to 60 um), where the table's returns, the
+configuration bus and the H-tree's taps come down to the engines' pins;
+246 of the 266 lie within 1.5 um of that edge (y = 42.5 to 44 um). The knot
+at E0's west end is gone: the 48 x 43 um corner from x = 216 um holds 28
+markers, against 9,404 in the third pass. The finish report on the extracted
+SPEF::
+
+    worst slack max -53.88
+    worst slack min -8.67
+    tns max -292.60
+
+The GDS holds 149 cells with no errors. Against the third pass, from the
+sign-off runs (signoff-tile-2 and signoff-tile-3) and the flat timing and
+target runs (flat-final-2, check-targets-tile-2, flat-final-3,
+check-targets-tile-3):
+
+=============================  ======================  ======================
+figure                         third pass              fourth pass
+=============================  ======================  ======================
+router markers                 12,654 (four passes)    266 (eleven passes)
+shorts in the layout check     131                     32
+setup at SS                    -4.7 ps, 1 endpoint     -44.8 ps, 9 endpoints
+output setup at SS             -105.7 ps               -12.5 ps, 1 port
+hold at FF                     -12.7 ps, 13 endpoints  -8.7 ps, 5 endpoints
+slew pins over at SS           107                     46
+clock pins over 60 ps at TT    10 (125.5 ps)           34 (92.1 ps)
+hold cells, top                11.84%                  9.94%
+tap spread at SS               89.8 ps                 40.5 ps
+flop skew at SS                189.9 ps                164.9 ps
+widest free space              30.24 um                11.66 um
+=============================  ======================  ======================
+
+The setup miss runs from a configuration register in the strip to E0's
+``cfg_wdata`` input, and the ECO stage, which was not run, is where it
+would be repaired. Scan shift simulation passes through the top's 56 chains
+on the stitched and on the routed databases of all three levels.
+
+Open points
+-----------
+
+* The router does not clear its last markers on M6 and M7 where wires come
+  down to the engines' south-edge pins. Its passes beyond the eleventh do not
+  help, so they are the next work, with the ECO stage's first routed run.
+* The collector's clock gates for E2's and E3's slots are still legalized
+  into the channel between the table and E0.

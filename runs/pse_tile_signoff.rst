@@ -27,7 +27,7 @@ Results
 -------
 
 =============  ========================  ========================  =========================
-check          first pass (tile-route-1) tile-route-3              tile-route-6
+check          tile-route-1              tile-route-3              tile-route-6
 =============  ========================  ========================  =========================
 checks passed  17                        19                        19
 structure      fail (AXI4-Lite bits)     pass                      pass
@@ -77,6 +77,42 @@ OPEN::
 A run of only those checks and ``levels`` on the same files, with the
 rows in place (``--only macros,routing,ir,lvs,slack,clocks,electrical,levels``),
 found each of them OPEN. It is a partial run and signs nothing off.
+
+Fourth run, from a clean checkout
+---------------------------------
+
+The fourth run (signoff-tile-3, ``--record``, in the clean clone of commit
+013b34a) judged the route of run tile-route-9: E0 and E1 raised under the
+notch, the router capped at eleven passes, finished by hand without the ECO
+stage (*Top routing, fourth pass*), on the engine and table rebuilt in the
+same clone. The open list was brought up to date before it began.
+
+=============================  ======================  ======================
+check                          tile-route-6            tile-route-9
+=============================  ======================  ======================
+routing                        fail (131 shorts)       open (266 markers)
+lvs                            fail                    open (32 shorts)
+ir                             31.5% VDD, 74.7% VSS    40.8% VDD, 36.9% VSS
+setup, SS                      -4.7 ps (1 endpoint)    -44.8 ps (9 endpoints)
+output setup, SS               -105.7 ps               -12.5 ps (1 port)
+hold, FF                       -12.7 ps (13)           -8.7 ps (5)
+slew pins, SS                  107                     46
+clock pin slew, TT             125.5 ps (10 pins)      92.1 ps (34 pins)
+port skew                      66.0 ps                 72.9 ps (5 of 412)
+macros                         fail, then pass         pass
+drc                            open (router markers)   open (3 of 14 rules pass;
+                                                       M4.S.2 122 markers)
+verdict                        SIGNOFF FAIL            SIGNOFF OPEN
+=============================  ======================  ======================
+
+It ends::
+
+   SIGNOFF OPEN pse_tile (not signed off): 19 passed; open: mutants, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+The IR figures of both runs are those of the route's shorts to VDD and
+VSS, not of the grid. The deck's markers sit where the router's do, at the
+south edges of E0 and E1 and at E0's west end, and it ran on 300 of the
+die's 1,496 windows.
 
 Causes
 ------

@@ -112,3 +112,9 @@ check-targets-engine-2,pse_engine,targets,013b34a,,,,,,,,final database of run f
 signoff-engine-5,pse_engine,signoff,013b34a,-0.0089,,0.0032,,2,3772.4,,SIGNOFF OPEN with --record in the clean clone after the open rows of signoff-engine-4 were written; 23 passed; open routing slack electrical
 tile-place-10,pse_tile,place,013b34a,0.0056,0.000,0.0093,,,,,make in the clean clone on the rebuilt engine and table; 1515 repair buffers moved from over the partitions into the strip; H-tree taps 19.0 ps apart at SS
 tile-repair-8,pse_tile,route,013b34a,0.0174,0.000,0.0100,0,,,,global route 0 overflow after 11 iterations demand 862615; repair 1317 and 33 hold insertions; 2205 hold cells (9.94% of the top's cell area)
+tile-route-8,pse_tile,route,013b34a,,,,,592,,,make in the clean clone; detailed route without a pass limit: 9992 3720 3017 1260 840 749 674 572 497 442 266 after eleven passes then between 219 and 592 up to pass 49; passes grew to five minutes; stopped in its fiftieth pass
+tile-route-9,pse_tile,route,013b34a,-0.0539,-0.2926,-0.0087,,266,,,tile-repair-8 routed by the stage script with TILE_DROUTE_END_ITER=10 (eleven passes) in build/pse_tile/cap of the clean clone; 266 markers mostly on M6 and M7 along the south edges of E0 and E1; finish with TILE_FINISH_DB and GDS by hand (149 cells 0 errors); no ECO; slack from the finish report
+scan-final-3,pse_tile,scan,013b34a,,,,,,,,clean clone: the top's 56 chains and 19327 flops shift through on the stitched databases and on the routed ones of all three levels
+flat-final-3,pse_tile,flat,013b34a,-0.111,,-0.0087,,,,,make flat-timing in the clean clone on tile-route-9 with the sign-off SPEF of every level; func SS -111.1/+4.4 FF +128.6/-8.7; scan_shift hold +18.6 SS -6.8 FF; worst setup cfg_wdata[17] into E0's input flop
+check-targets-tile-3,pse_tile,targets,013b34a,,,,,,,,tap spread 40.5 SS 45.6 FF (E2 latest); insertion 624.3 SS; skew 164.9 SS 128.1 FF; hold cells 9.94% top 8.71% whole; SLVT 8.58% top 6.42% whole; channels free space 11.66 um (passes)
+signoff-tile-3,pse_tile,signoff,013b34a,-0.0448,,-0.0087,,266,2265.1,,SIGNOFF OPEN with --record in the clean clone on tile-route-9; 19 passed; open mutants routing ir drc lvs slack clocks electrical levels; every miss under a row; 32 shorts in the layout check; IR 40.8% VDD 36.9% VSS from the shorts

@@ -256,8 +256,8 @@ The tile check failed these items:
 ====================  ==============================================  ==========
 item                  measured                                        limit
 ====================  ==============================================  ==========
-tap_arrival           188.4 ps at SS, 150.2 ps at FF (table 116.4 ps,  20 ps
-                      E2 304.8 ps at SS)
+tap_arrival           188.4 ps at SS, 150.2 ps at FF (table 116.4     20 ps
+                      ps, E2 304.8 ps at SS)
 insertion_delay       656.9 ps at SS (455.4 ps at FF passes)          600 ps
 flop_skew             204.6 ps at SS, 176.0 ps at FF                  100 ps
 hold_buffers          11.07% of the top's cell area                   10%
@@ -311,6 +311,30 @@ The SLVT share passes (9.12% at the top, 6.58% over the whole tile), and
 so does the hold-cell share over every level (9.01%). The H-tree was
 balanced to 15.8 ps on an M6 estimate; routed, its E2 branch arrives 90 ps
 after E0's.
+
+Fourth pass, built from a clean checkout
+----------------------------------------
+
+The flat script now makes the func paths from the scan ports false through
+the partitions' ``scan_in`` pins, as the SDC does at the pins of the
+partition views. On the top of run tile-route-9, with the sign-off SPEF of
+runs signoff-engine-5, signoff-table-3 and signoff-tile-3 (runs flat-final-3
+and check-targets-tile-3):
+
+==================  ===========  ==========  ==================  ===========
+session             setup (ps)   hold (ps)   flop latency (ps)   skew (ps)
+==================  ===========  ==========  ==================  ===========
+func, SS            -111.1       4.4         459.3 to 624.3      164.9
+func, FF            128.6        -8.7        288.7 to 416.8      128.1
+scan_shift, SS      450.9        18.6        not measured
+scan_shift, FF      473.6        -6.8        not measured
+==================  ===========  ==========  ==================  ===========
+
+The worst func setup path runs from ``cfg_wdata[17]`` in the strip into
+E0's input flop. The tap arrivals spread by 40.5 ps at SS and 45.6 ps at FF
+(E2 latest at 244.9 ps at SS), the hold cells are 9.94% of the top's cell
+area and 8.71% over the whole tile, and the widest free space is 11.66 um,
+so the hold-cell and channel items now pass.
 
 Open points
 -----------

@@ -16,14 +16,13 @@ north-east corner for the cluster's cache slice.
 
 The design is **not signed off**. Every level is routed to GDS and has a
 whole sign-off run on record, and the RTL is frozen (runs/rtl_freeze.rst).
-The engine ends SIGNOFF OPEN with 25 checks passing, after an ECO round on
-its extracted parasitics, and the table ends SIGNOFF OPEN with 23. The top
-was built again on both partitions' final views and routed with the router
-stopped after four passes at 12,654 markers, nearly all at E0's west end.
-Its run ends SIGNOFF FAIL with 19 checks passing: one miss, the clock pin
-slew at TT, was not yet listed, and now stands on the open list with the
-others. The table below gives each target against the latest measured
-figure.
+All three levels were rebuilt from committed files in a clean checkout.
+The engine, now finished from its routed database, ends SIGNOFF OPEN with
+23 checks passing, and the table ends SIGNOFF OPEN with 21. The top, with E0 and E1
+raised under the notch, was routed with the router capped at eleven passes
+and stands at 266 markers, against 12,654 in the previous pass. Its run
+ends SIGNOFF OPEN: every miss is on the open list. The table below gives
+each target against the latest measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -31,26 +30,26 @@ figure.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top -25.5 ps on both final views | runs pd-engine-density45, pd-table-groute, tile-place-7 |
-| core clock, routed at SS | 1.0 GHz | engine +2.2 ps; table -110.4 ps on one input; top -4.7 ps (1 endpoint); flat timing -788.2 ps on a scan input path whose func exception the flat run does not apply | runs signoff-engine-3, signoff-table-1, signoff-tile-2, flat-final-2 |
-| hold at SS and FF | met | engine -2.6 ps at FF on one scan hop; table +7.5 ps; top -12.7 ps at FF (13 endpoints) | same runs |
+| core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
+| core clock, routed at SS | 1.0 GHz | engine -8.9 ps on one input (3 endpoints); table -110.4 ps on one input; top -44.8 ps (9 endpoints, no ECO); flat timing -111.1 ps | runs signoff-engine-5, signoff-table-3, signoff-tile-3, flat-final-3 |
+| hold at SS and FF | met | engine +3.2 ps; table +7.5 ps; top -8.7 ps at FF (5 endpoints, no ECO) | same runs |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | runs/synthesis.rst |
-| utilization per partition | 53% | engine 56.06% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets on the final databases (runs/targets.rst) |
-| plain channels | at most 12 um | 11.664 um side by side, 10.8 um stacked | pse_tile_route2.rst |
-| SLVT share | at most 25% of cells | engine 5.70%, table 10.87% routed | check-targets on the final databases |
-| hold buffers | under 10% of cell area | engine 9.23%, table 4.73% routed; top 11.84% routed (open), 9.01% over the whole tile | check-targets, check-targets-tile-2 |
-| SRAM clock lead at FF | at least 45 ps | engine 57 and 60 ps; table -10.1 to 36.4 ps (open row) | pse_engine_route.rst, final-table |
-| partition insertion delay | table matched to engine | engine 295.7 ps, table 379.7 ps at SS in their final views (open) | tile-cts-3 |
-| H-tree tap arrivals | within 20 ps | 89.8 ps at SS, 88.5 ps at FF on the routed top, E2 latest (open) | check-targets-tile-2 on tile-route-6 |
-| insertion delay, flop skew | 600 ps, 100 ps | latest flop 639.0 ps at SS, skew 189.9 ps at SS and 153.2 ps at FF (open) | flat timing (runs/targets.rst) |
+| utilization per partition | 53% | engine 55.98% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets-engine-2 on the final databases |
+| plain channels | at most 12 um | 11.664 um side by side, 10.8 um stacked; widest free space 11.66 um | check-targets-tile-3 |
+| SLVT share | at most 25% of cells | engine 5.58%, table 10.87%, top 8.58% routed | check-targets-engine-2, check-targets-tile-3 |
+| hold buffers | under 10% of cell area | engine 9.14%, table 4.73%, top 9.94% routed; 8.71% over the whole tile | check-targets-engine-2, check-targets-tile-3 |
+| SRAM clock lead at FF | at least 45 ps | engine 57 and 60 ps on the engine before its rebuild (not measured since); table -10.1 to 36.4 ps (open row) | pse_engine_route.rst, final-table |
+| partition insertion delay | table matched to engine | engine 295.7 ps, table 379.7 ps at SS in the final views of the third pass (open; not measured on the rebuilt engine) | tile-cts-3 |
+| H-tree tap arrivals | within 20 ps | 40.5 ps at SS, 45.6 ps at FF on the routed top, E2 latest (open) | check-targets-tile-3 on tile-route-9 |
+| insertion delay, flop skew | 600 ps, 100 ps | latest flop 624.3 ps at SS, skew 164.9 ps at SS and 128.1 ps at FF (open) | flat-final-3 (runs/targets.rst) |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | runs/scan.rst |
-| global route overflow | none | engine 0, table 0, top 0 on both final views | route-table-2, tile-repair-4 |
-| detailed route markers | none | engine 0 after the ECO, table 0, top 12,654 after four passes, 9,404 of them at E0's west end (open) | eco-engine-1, eco-table-2, tile-route-6 |
-| static IR drop | 0.5% in a partition, 2.0% at the top | engine passes; table 6.95% at an SRAM clock buffer; top 6.51% on the second route, and on the third a figure of its VDD to VSS short (open) | sign-off runs |
+| global route overflow | none | engine 0, table 0, top 0 | route-table-2, tile-repair-8 |
+| detailed route markers | none | engine 2 at an SRAM's pins (open), table 0, top 266 after eleven passes, on M6 and M7 at the south edges of E0 and E1 (open) | final-engine-2, eco-table-2, tile-route-9 |
+| static IR drop | 0.5% in a partition, 2.0% at the top | engine passes; table 6.95% at an SRAM clock buffer; top 6.51% on the second route, and since then a figure of the route's shorts to VDD and VSS (open) | sign-off runs |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| sign-off | SIGNOFF PASS at every level | engine OPEN, table SIGNOFF OPEN with 23 checks passing, top FAIL with 19 checks passing | runs/signoff.csv, signoff-tile-2 |
+| sign-off | SIGNOFF PASS at every level | engine OPEN with 23 checks passing, table OPEN with 21, top OPEN | signoff-engine-5, signoff-table-3, signoff-tile-3 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
@@ -72,17 +71,18 @@ from a report, a review finding or a failing test.
 
 Misses stand in `signoff/pending` with their figures. The main ones are:
 
-- the top's detailed route, which does not converge at E0's west end,
-  where the table's returns to E0 and E1 run along the rows under E0's pins
-  (runs/pse_tile_route3.rst), and with it the top's ECO, slew and IR drop;
-- the clock: the table's tree is 84 ps later than the engine's, the routed
-  H-tree spreads its taps by 90 ps, and the top's hold cells are 11.8% of
-  its area;
-- `make signoff` from a clean checkout stops at the engine's ECO stage
-  (runs/clean_build.rst);
+- the top's detailed route, which leaves its last markers on M6 and M7
+  where wires come down to E0's and E1's pins, and the top's ECO stage,
+  whose routing step has not yet run (runs/pse_tile_route4.rst), and with
+  them the top's setup, hold, slew, LVS shorts and IR drop;
+- the clock: the table's tree is later than the engine's, the routed
+  H-tree spreads its taps by 40 ps, the flop skew is 165 ps, and the
+  collector's clock gates for E2 and E3 sit in the channel between the
+  table and E0;
 - the table's setup, slew, SRAM clock lead, IR drop at the channel tops and
   M4 spacing at the SRAM edges;
-- the engine's slew after its ECO round, one hold hop and its utilization;
+- the engine's slew, two router markers at an SRAM's pins, one input path
+  and its utilization, now that it is finished from its routed database;
 - the top's mutant score (25 of 30, against 26).
 
 `runs/runs.csv` lists every run, and the records in `runs/` explain the
@@ -114,14 +114,13 @@ simulation through every chain, on the stitched and on the routed databases
 (`make scan-all scan-final-all`), the target checks that the command does
 not measure (`make check-targets-engine` and the same for `table` and
 `tile`), flat timing across the hierarchy (`make flat-timing`) and the
-floorplan check. It takes hours. Its one run from a clean checkout (at
-ffc7581, both partitions at four threads) rebuilt the table byte for byte,
-routed database and views included, and stopped in the engine's ECO stage
-with `GRT-0232` (routing congestion too high): the committed route stage,
-changed for the table after the engine was routed, gives the engine a
-different route from the one that the ECO was set up on (runs/clean_build.rst).
-The top's last route was taken through finish and GDS by hand in a folder of
-its own.
+floorplan check. It takes hours. Its second run from a clean checkout
+(runs/clean_build.rst) rebuilt the table byte for byte and the engine
+through its finish, views and GDS, and built the top from synthesis through
+its detailed route, which was stopped in its fiftieth pass between 219 and
+592 markers. The top's sign-off layout comes from the same repaired
+database routed again by the stage script with `TILE_DROUTE_END_ITER=10`
+and finished by hand, without the ECO stage (runs/pse_tile_route4.rst).
 
 Stages are make targets by level: `synth-engine`, `place-engine`,
 `scan-engine`, `views-engine` and the same for `table`, and `place-tile` for
