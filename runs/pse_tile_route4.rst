@@ -164,6 +164,7 @@ Open points
 
 * The router does not clear its last markers on M6 and M7 where wires come
   down to the engines' south-edge pins. Its passes beyond the eleventh do not
-  help, so they are the next work, with the ECO stage's first routed run.
+  help, so the route stage now stops after twenty. Those markers are the
+  next work, with the ECO stage's first routed run.
 * The collector's clock gates for E2's and E3's slots are still legalized
   into the channel between the table and E0.

@@ -121,6 +121,8 @@ its detailed route, which was stopped in its fiftieth pass between 219 and
 592 markers. The top's sign-off layout comes from the same repaired
 database routed again by the stage script with `TILE_DROUTE_END_ITER=10`
 and finished by hand, without the ECO stage (runs/pse_tile_route4.rst).
+The top's route stage now stops after twenty passes, so that a run of
+`make signoff` reaches the ECO stage and the GDS; no run has done so yet.
 
 Stages are make targets by level: `synth-engine`, `place-engine`,
 `scan-engine`, `views-engine` and the same for `table`, and `place-tile` for
