@@ -165,6 +165,13 @@ Open points
 * The router does not clear its last markers on M6 and M7 where wires come
   down to the engines' south-edge pins. Its passes beyond the eleventh do not
   help, so the route stage now stops after twenty. Those markers are the
-  next work, with the ECO stage's first routed run.
+  next work.
+* The ECO stage was then run once on the route of run tile-route-9 (run
+  tile-eco-1). It changed 242 cells and 470 nets, stopped on DRT-1231 at
+  ``cfg_wdata[21]``'s SI pin in its first route, and its second route
+  ended its ten passes at 3,703 markers (13,213 after the first). Setup at
+  SS fell from -53.9 ps to -242.1 ps and hold at FF rose from -8.7 ps to
+  +3.9 ps. The finish stage therefore reads the routed database, and the
+  ECO stays a target of its own until its reroute keeps the layout clean.
 * The collector's clock gates for E2's and E3's slots are still legalized
   into the channel between the table and E0.

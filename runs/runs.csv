@@ -118,3 +118,4 @@ scan-final-3,pse_tile,scan,013b34a,,,,,,,,clean clone: the top's 56 chains and 1
 flat-final-3,pse_tile,flat,013b34a,-0.111,,-0.0087,,,,,make flat-timing in the clean clone on tile-route-9 with the sign-off SPEF of every level; func SS -111.1/+4.4 FF +128.6/-8.7; scan_shift hold +18.6 SS -6.8 FF; worst setup cfg_wdata[17] into E0's input flop
 check-targets-tile-3,pse_tile,targets,013b34a,,,,,,,,tap spread 40.5 SS 45.6 FF (E2 latest); insertion 624.3 SS; skew 164.9 SS 128.1 FF; hold cells 9.94% top 8.71% whole; SLVT 8.58% top 6.42% whole; channels free space 11.66 um (passes)
 signoff-tile-3,pse_tile,signoff,013b34a,-0.0448,,-0.0087,,266,2265.1,,SIGNOFF OPEN with --record in the clean clone on tile-route-9; 19 passed; open mutants routing ir drc lvs slack clocks electrical levels; every miss under a row; 32 shorts in the layout check; IR 40.8% VDD 36.9% VSS from the shorts
+tile-eco-1,pse_tile,eco,013b34a,-0.2421,-0.4300,0.0039,,3703,,,tile_eco.tcl on the route of tile-route-9 in the clean clone; before: setup -53.9 ps hold -8.7 ps at FF; 242 cells changed 470 nets rerouted; DRT-1231 at cfg_wdata[21]/SI restarted the route; 13213 7017 6282 4460 4201 4017 3866 3787 3763 3703 after ten passes; not used for finish

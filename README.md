@@ -73,7 +73,7 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
 
 - the top's detailed route, which leaves its last markers on M6 and M7
   where wires come down to E0's and E1's pins, and the top's ECO stage,
-  whose routing step has not yet run (runs/pse_tile_route4.rst), and with
+  whose reroute makes the layout worse (runs/pse_tile_route4.rst), and with
   them the top's setup, hold, slew, LVS shorts and IR drop;
 - the clock: the table's tree is later than the engine's, the routed
   H-tree spreads its taps by 40 ps, the flop skew is 165 ps, and the
@@ -121,8 +121,11 @@ its detailed route, which was stopped in its fiftieth pass between 219 and
 592 markers. The top's sign-off layout comes from the same repaired
 database routed again by the stage script with `TILE_DROUTE_END_ITER=10`
 and finished by hand, without the ECO stage (runs/pse_tile_route4.rst).
-The top's route stage now stops after twenty passes, so that a run of
-`make signoff` reaches the ECO stage and the GDS; no run has done so yet.
+The top's route stage now stops after twenty passes, and the top is
+finished from its routed database: its ECO stage, run once on that layout,
+restarted on DRT-1231 and ended at 3,703 markers with setup at -242.1 ps
+(run tile-eco-1), so it stays a target of its own (`make eco-tile`). No
+run of `make signoff` has yet gone through to the top's GDS.
 
 Stages are make targets by level: `synth-engine`, `place-engine`,
 `scan-engine`, `views-engine` and the same for `table`, and `place-tile` for
