@@ -149,16 +149,14 @@ $(PD_LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.
 # ECO
 # Repair on the parasitics extracted from the routed database, then the router again on the nets that changed.
 $(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): LEVEL = $*
-$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/pd/eco.tcl flow/pd/%.cfg.tcl \
+$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/pd/eco.tcl flow/pd/port_buffers.tcl flow/pd/%.cfg.tcl \
   flow/sdc/%.sdc $(PD_BACKEND)
 	$(PD_TCL) flow/pd/eco.tcl $(PD_CHECK)
 	grep '^eco ' $(PD_LOG)
 
 # FINISH
-# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS. The engine is finished from
-# its routed database. Its ECO round reroutes about 900 nets in a core that is 56% full, and on the route that
-# this flow makes it stalled at 576 markers against the route's 2 (run clean-engine-eco-2).
-FINISH_STAGE_pse_engine = 5_route
+# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS, from the ECO round of each level.
+FINISH_STAGE_pse_engine = 5_2_eco
 FINISH_STAGE_pse_table = 5_2_eco
 $(BUILD)/pse_engine/6_final.odb: $(BUILD)/pse_engine/$(FINISH_STAGE_pse_engine).odb
 $(BUILD)/pse_table/6_final.odb: $(BUILD)/pse_table/$(FINISH_STAGE_pse_table).odb

@@ -3,12 +3,13 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 source flow/pd/corners.tcl
+source flow/pd/port_buffers.tcl
 set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach {name value} {eco_rounds 1 eco_setup_margin 10 eco_hold_margin 10 eco_buffer_cell BUFx2_ASAP7_75t_L
-  eco_macro_moves {} eco_reroute_pins {}} {
+  eco_macro_moves {} eco_reroute_pins {} eco_sizing_only 0 eco_route_end_iter 64 eco_padding 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -168,47 +169,6 @@ proc trim_hold_cells {setup_margin hold_margin buffer_cell} {
   puts "hold cells swapped on setup paths: $swapped"
 }
 
-# PORT BUFFERS
-# Every output that no buffer or inverter drives gets a buffer of its own beside the port.
-proc buffer_outputs {buffer_cell} {
-  global block
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[[$iterm getInst] getMaster] getName]
-      }
-    }
-    if {[regexp {^(BUF|INV)} $driver]} {
-      continue
-    }
-    set index [incr count]
-    while {[$block findInst port_buffer_$index] ne "NULL"} {
-      set index [incr count]
-    }
-    set inst [odb::dbInst_create $block $master port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_net_$index]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts "port buffer [$inst getName] on [$bterm getName]"
-  }
-  puts "port buffers inserted: $count"
-}
-
 # MACRO MOVES
 # A macro moves with the supply vias that join its pins to the grid above it, so that no via is lost.
 proc move_macro {name dx dy} {
@@ -290,10 +250,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       move_macro {*}$move
     }
   }
+  # A level with eco_sizing_only set keeps to the edits that the extracted parasitics still describe, as the
+  # top's round does: port buffers beside their ports, setup by sizing alone and hold by delay cells. Buffers
+  # that repair_design and repair_timing put on long wires have no parasitics in this session until they are
+  # routed, and a full round rerouted 924 nets of the engine and stalled (run clean-engine-eco-2).
   trim_hold_cells $eco_setup_margin $eco_hold_margin $eco_buffer_cell
-  repair_design -slew_margin 10 -cap_margin 10
-  buffer_outputs $eco_buffer_cell
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  if {$eco_sizing_only} {
+    buffer_outputs $eco_buffer_cell
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10
+    buffer_outputs $eco_buffer_cell
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  }
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 25
   set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -308,7 +278,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # With eco_padding set, a cell that the round adds or resizes keeps that many sites free on each side. A new
+  # cell abutted to a flop took the last access point of its SI or SE pin, the router stopped on DRT-1231, and
+  # the second attempt began from several thousand markers instead of some 500 (runs eco-engine-3, eco-table-3).
+  set padded [get_cells -quiet [dict keys $changed]]
+  set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
   detailed_placement -max_displacement {100 100}
+  set_placement_padding -instances $padded -left 0 -right 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells $name]} {
@@ -369,8 +345,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
       dict set reroute [$net getName] $net
     }
-    global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-    set command [list detailed_route -output_drc $drc_file -verbose 1]
+    if {$eco_sizing_only} {
+      global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+    } else {
+      global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+    }
+    set command [list detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $eco_route_end_iter]
     if {![catch {tee -file $build_dir/logs/5_2_eco_route.log $command} message]} {
       break
     }

@@ -55,12 +55,22 @@ set min_routing_layer M2
 # ECO
 # The two SRAMs were stacked with no gap, which leaves the upper one's rd_out[0] pin 48 nm from the lower one's M4
 # obstruction, against the 72 nm that the technology LEF asks next to a wide shape. No route to that pin can be
-# clean, so the upper SRAM moves up by one M4 pitch.
+# clean. The full round moved the upper SRAM up by one M4 pitch, which sent every net of its pins back to the
+# router. In the sizing-only round with that move, the first route stopped on DRT-1231 and the second took about
+# 20 minutes a pass (run eco-engine-2), so the SRAM stays and the route stage's marker there stays open.
+# The round only sizes cells, adds hold cells and buffers the output ports (eco_sizing_only), keeps a site free on
+# each side of the cells that it adds or resizes (eco_padding), and the router stops after 20 passes, since the
+# markers that the route stage left at the SRAM pins are only revisited by more.
 set eco_rounds 1
+set eco_sizing_only 1
+set eco_route_end_iter 20
+set eco_padding 1
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_buffer_cell BUFx2_ASAP7_75t_L
-set eco_macro_moves {{{g_buffer\[0\].u_sram.u_macro} 0 0.048}}
-# The first ECO route stopped in its third pass with DRT-1231 on this pin of an untouched net, so that net is
-# routed again from the start.
-set eco_reroute_pins {{u_scan.u_shift_align.candidate\[95\]$_DFF_P_/SI}}
+set eco_macro_moves {}
+# ECO routes stopped with DRT-1231 on these pins of untouched nets, so those nets are routed again from the start:
+# the first in the third pass of an earlier engine, the second in the first pass of the sizing-only round, with and
+# without the padding (runs eco-engine-3 and eco-engine-4). After such a stop the round's second attempt began from
+# thousands of markers, so a pin found this way is listed here.
+set eco_reroute_pins {{u_scan.u_shift_align.candidate\[95\]$_DFF_P_/SI} {pattern_mask\[72\]$_SDFF_PP0_/SI}}

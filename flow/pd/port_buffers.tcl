@@ -1,0 +1,43 @@
+# PORT BUFFERS
+# Every output that no buffer or inverter drives gets a buffer of its own beside the port, and so does every output
+# that shares its net with another port. Synthesis merged the engine's equal buf_release and res_valid registers,
+# and the placer's buffer then drove both ports, which joined the top's two nets (LVS at the top, run
+# signoff-tile-5).
+proc buffer_outputs {buffer_cell} {
+  global block
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[regexp {^(BUF|INV)} $driver] && [llength [$net getBTerms]] == 1} {
+      continue
+    }
+    set index [incr count]
+    while {[$block findInst port_buffer_$index] ne "NULL"} {
+      set index [incr count]
+    }
+    set inst [odb::dbInst_create $block $master port_buffer_$index]
+    set port_net [odb::dbNet_create $block port_net_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "port buffer [$inst getName] on [$bterm getName]"
+  }
+  puts "port buffers inserted: $count"
+}
