@@ -54,10 +54,17 @@ set max_routing_layer M5
 set min_routing_layer M2
 
 # CLOCK TREE
-# The routed table still clocks its SRAMs from taps on the register tree. A branch of their own, set with
-# sram_clock_branch 1 and sram_lead 115, led the flops by about 51 ps at FF through global route in a trial, but
-# has not been routed in detail.
-set sram_clock_branch 0
+# The SRAMs are clocked from a branch of their own ahead of the register tree. From taps on the register tree
+# they led the flops by -10.1 to 36.4 ps at FF against at least 45 ps (run final-table). The FF lead of the branch
+# came out at 0.44 of its SS lead in the trials, so the branch aims at 115 ps at SS.
+set sram_clock_branch 1
+set sram_lead 115
+
+# ECO
+# The round keeps a site free on each side of the cells that it adds or resizes. Without it the router stopped on
+# DRT-1231 at the SE pin of a flop beside a new cell, and the second attempt began from several thousand markers
+# (run eco-table-3).
+set eco_padding 1
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
