@@ -81,11 +81,17 @@ set max_slew 320
 set corner SS
 
 # CLOCK TREE
-set htree_estimate_layer M6 ;# wire estimate until routed
+# The tree stage balances the taps on an M5 wire estimate, since the global
+# router puts the tree mostly on M4 and M5. On an M6 estimate the taps spread
+# by 34.4 ps at SS on the global route, on an M5 one by 21.6 ps (runs
+# tile-groute-taps-1 and -2), and the repair at global route then trims them.
+set htree_estimate_layer M5
 set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_tap_buffer BUFx16f_ASAP7_75t_L
 set htree_pad_buffer BUFx4_ASAP7_75t_L
-set htree_repeater_distance 90
+# The north trunk climbs about 182 um to the turn: two repeaters, the second
+# at the turn, ahead of the split buffer that feeds the E2 and E3 taps.
+set htree_repeater_distance 95
 set tap_spread_target 20
 set htree_trim_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# strongest first
@@ -98,6 +104,7 @@ set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # ROUTE
 set htree_wire_width 0.16

@@ -169,6 +169,80 @@ proc skip_unbuilt_partitions {} {
   }
 }
 
+# TAP TRIM
+# Late arrival of the H-tree at a partition's clock pin, at the corner that
+# binds setup when both are loaded.
+proc tap_arrival {name} {
+  return [get_property [get_pins $name/clk] arrival_max_rise]
+}
+
+proc report_taps {tag} {
+  global table_instance engine_instances
+  set values {}
+  foreach name [concat $table_instance $engine_instances] {
+    lappend values [tap_arrival $name]
+    puts [format "tap %s %-10s SS %6.1f ps" $tag $name [lindex $values end]]
+  }
+  puts [format "tap %s spread SS %.1f ps" $tag [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# The buffers that serve one tap alone, from the tap buffer back to the last
+# one whose input net has no other load.
+proc tap_chain {name} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $name] findITerm clk] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# One of the given buffers takes the size of the trim list that brings the
+# tap closest to the latest tap without passing it by more than 2 ps. The
+# refresh script runs after each swap, for parasitics that a swap drops.
+proc trim_tap {name latest cells refresh} {
+  global htree_trim_buffers
+  set best_gap [expr {$latest - [tap_arrival $name]}]
+  if {$best_gap <= 2.0} {
+    return
+  }
+  set best {}
+  foreach cell $cells {
+    set original [$cell getMaster]
+    foreach master $htree_trim_buffers {
+      if {$master eq [$original getName]} {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      uplevel #0 $refresh
+      set gap [expr {$latest - [tap_arrival $name]}]
+      if {$gap >= -2.0 && abs($gap) < abs($best_gap)} {
+        set best [list $cell $master]
+        set best_gap $gap
+      }
+    }
+    $cell swapMaster $original
+    uplevel #0 $refresh
+  }
+  if {$best ne {}} {
+    lassign $best cell master
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    uplevel #0 $refresh
+    puts [format "tap trim %s: %s is %s, %.1f ps before the latest" $name [$cell getName] $master $best_gap]
+  }
+}
+
 # Clock arrivals at the registers of one clock, from the corner that binds the
 # given delay type when both are loaded.
 proc register_arrivals {clock_name property} {

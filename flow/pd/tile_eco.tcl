@@ -1,6 +1,7 @@
 source flow/platform.tcl
 source flow/pd/pse_tile.cfg.tcl
 source flow/pd/tile_common.tcl
+source flow/pd/port_buffers.tcl
 set_thread_count $::env(THREADS)
 
 # POST-ROUTE ECO OF THE TOP
@@ -88,6 +89,27 @@ foreach net [$block getNets] {
 # that had no wire load here, and setup fell from -50.3 to -177.6 ps once
 # routed (run tile-eco-2).
 global_route -start_incremental
+
+# TAP TRIM ON THE EXTRACTED ROUTE
+# The global route times the tree within some 10 to 35 ps of the extracted
+# route: the taps that it balanced to 5.3 ps spread by 33.0 ps at SS once
+# routed, E1 earliest by 25 ps (run tile-route-13). Each early tap now takes
+# one buffer size from the trim list on the buffers that serve it alone,
+# timed on the extracted parasitics, which a swap keeps. The trim follows
+# the snapshot, within the incremental route, so the swapped cells count as
+# edits and their nets are routed again.
+report_taps routed
+set balanced [built_partitions SS]
+set latest [tcl::mathfunc::max {*}[lmap name $balanced {tap_arrival $name}]]
+foreach name $balanced {
+  trim_tap $name $latest [tap_chain $name] {}
+}
+report_taps trimmed
+
+# The top's scan chains end on their scan_out ports with no buffer between
+# (sign-off's port_buffers row, run signoff-tile-5), so each such port gets
+# one beside it.
+buffer_outputs $port_buffer_cell
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $setup_margin -max_passes 10
 unset_dont_use $hold_cells
@@ -203,6 +225,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 tile_eco_summary after
+report_taps after
 report_checks -corner SS -path_delay max -fields {fanout cap slew} -digits 1 >> $build_dir/5_2_eco.rpt
 report_checks -corner FF -path_delay min -fields {fanout cap slew} -digits 1 >> $build_dir/5_2_eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/5_2_eco.rpt

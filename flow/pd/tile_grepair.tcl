@@ -10,6 +10,35 @@ read_repair_constraints
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 estimate_parasitics -global_routing
 
+# TAP BALANCE ON THE GLOBAL ROUTE
+# The tree stage balances the taps on a one-layer wire estimate, but the
+# global router puts the tree on M4 to M7, and on the global route the taps
+# spread by 34.4 ps at SS with an M6 estimate and 21.6 ps with an M5 one
+# (runs tile-groute-taps-1 and -2). On the global route, the first buffer
+# that serves one tap alone (its leg buffer in the south, its tap buffer in
+# the north) takes the size of the trim list that brings its tap closest to
+# the latest. A swap drops the parasitics of the cell's nets, so they are
+# estimated again from their global routes before the tap is timed. Every
+# size is tried, since a weaker size also loads the net before it less, and
+# the next size down can come out earlier.
+report_taps route
+set balanced [built_partitions SS]
+set latest [tcl::mathfunc::max {*}[lmap name $balanced {tap_arrival $name}]]
+set block [ord::get_db_block]
+foreach name $balanced {
+  set leg [$block findInst htree_leg_$name]
+  if {$leg eq "NULL"} {
+    set leg [$block findInst htree_tap_$name]
+  }
+  trim_tap $name $latest [list $leg] {estimate_parasitics -global_routing}
+}
+report_taps balanced
+# After the swaps the next repair stopped with EST-0104 (inconsistent
+# parasitics state) unless the parasitics were estimated once from the
+# placement and then from the global routes again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # REPAIR AT GLOBAL ROUTE
 # The routes are read from the database, so the repairs time every net on its
 # global route and estimate the nets that they change. In the session that
@@ -49,6 +78,7 @@ repair_antennas
 check_antennas
 
 # REPORTS
+report_taps repaired
 report_tns
 report_wns
 report_worst_slack -max

@@ -72,9 +72,15 @@ set turn_y [expr {[lindex $engine0_box 3] + ([lindex $table_box 3] - [lindex $en
 # TREE
 # The south legs start beside the root, so the root net stays short, and end
 # in one tap buffer under their partition pin. The north trunk is repeated
-# about every 90 um and feeds the E2 and E3 taps straight from its last
-# repeater. A leg's pads go in front of the first buffer that serves it
-# alone, the leg buffer in the south and the tap buffer in the north.
+# about every htree_repeater_distance um up to the turn, where its last
+# repeater drives a split buffer midway between the E2 and E3 pins, and the
+# split drives the two taps over legs of equal length. A leg's pads go in
+# front of the first buffer that serves it alone, the leg buffer in the south
+# and the tap buffer in the north.
+# Without the split, the last repeater stood at the turn, 27 um from the E3
+# tap and 133 um from the E2 tap, on one net. The estimate balanced them, but
+# once routed E2's tap came 33.7 ps after E3's, and the taps spread by 49.3 ps
+# at SS (runs flat-final-4 and check-targets-tile-4).
 set root [clock_buffer htree_root $htree_buffer [list $root_x $strip_y]]
 [$root findITerm A] connect $clock_net
 set root_net [clock_net clk_htree_root]
@@ -92,13 +98,31 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 set north_net $previous_net
 
+# The split stands in the row of the two taps, in the channel over the table.
+set north_x {}
+set north_y {}
+foreach name $partitions {
+  lassign [dict get $pin_location $name] pin_x pin_y
+  if {$pin_y > $turn_y} {
+    lappend north_x $pin_x
+    lappend north_y [expr {$pin_y - 3 * [ord::dbu_to_microns $row_height]}]
+  }
+}
+if {[llength $north_x] != 2} {
+  error "htree: expected two partition pins north of the turn, found [llength $north_x]"
+}
+set split [clock_buffer htree_north_split $htree_buffer [list [mean $north_x] [mean $north_y]]]
+[$split findITerm A] connect $north_net
+set split_net [clock_net clk_htree_north_split]
+[$split findITerm Y] connect $split_net
+
 set legs {}
 foreach name $partitions {
   lassign [dict get $pin_location $name] pin_x pin_y
   set tap_location [list $pin_x [expr {$pin_y - 3 * [ord::dbu_to_microns $row_height]}]]
   set tap [clock_buffer htree_tap_$name $htree_tap_buffer $tap_location]
   if {$pin_y > $turn_y} {
-    [$tap findITerm A] connect $north_net
+    [$tap findITerm A] connect $split_net
     dict set legs $name $tap
   } else {
     set leg [clock_buffer htree_leg_$name $htree_buffer [list [expr {$root_x - 2}] [expr {$strip_y + 2}]]]

@@ -34,8 +34,17 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION SUPPLY PINS
+# The grid's halo is the rows' halo at the partitions' sides, and 0.108 um
+# less than it above and below, so that the M5 straps cross both rails of the
+# first row over or under a partition. With 1.08 um all round they stopped
+# short of that row, which was fed along its length from the core's west edge
+# alone, and sign-off read 39.98% of static drop on VDD at the first row over
+# the table (run signoff-tile-5). With the rows' 0.54 um, the straps ended on
+# the row's lower rail, VSS, and gave it no via: VDD fell under 2% and VSS
+# stayed at 25.4% (run signoff-tile-6).
+set grid_halo_y [expr {[lindex $macro_halo 1] - 0.108}]
 define_pdn_grid -name partitions -macro -cells {pse_engine pse_table} -voltage_domains CORE \
-  -halo [lrepeat 4 [lindex $macro_halo 0]]
+  -halo [list [lindex $macro_halo 0] $grid_halo_y [lindex $macro_halo 0] $grid_halo_y]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
