@@ -54,17 +54,11 @@ set max_routing_layer M5
 set min_routing_layer M2
 
 # CLOCK TREE
-# The SRAMs are clocked from a branch of their own ahead of the register tree. From taps on the register tree
-# they led the flops by -10.1 to 36.4 ps at FF against at least 45 ps (run final-table). The FF lead of the branch
-# came out at 0.44 of its SS lead in the trials, so the branch aims at 115 ps at SS.
-set sram_clock_branch 1
-set sram_lead 115
-
-# ECO
-# The round keeps a site free on each side of the cells that it adds or resizes. Without it the router stopped on
-# DRT-1231 at the SE pin of a flop beside a new cell, and the second attempt began from several thousand markers
-# (run eco-table-3).
-set eco_padding 1
+# The table clocks its SRAMs from taps on the register tree, which lead the flops by -10.1 to 36.4 ps at FF once
+# routed (run final-table). A branch of their own, set with sram_clock_branch 1 and sram_lead 115, led them by
+# 51.3 to 51.8 ps at FF at the tree stage, but by -4.2 to 34.7 ps on the extracted route, and its ECO round left
+# hold at -7.0 ps at FF (run eco-table-4), so the taps stay.
+set sram_clock_branch 0
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
