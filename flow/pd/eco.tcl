@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach {name value} {eco_rounds 1 eco_setup_margin 10 eco_hold_margin 10 eco_buffer_cell BUFx2_ASAP7_75t_L
-  eco_macro_moves {} eco_reroute_pins {} eco_sizing_only 0 eco_route_end_iter 64 eco_padding 0} {
+  eco_macro_moves {} eco_reroute_pins {} eco_sizing_only 0 eco_route_end_iter 64 eco_padding 0
+  eco_reroute_marked 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -241,7 +242,8 @@ eco_summary before $drc_file
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [snapshot] cells nets
-  set marked [marked_nets $drc_file]
+  # With eco_reroute_marked cleared, the nets of the route stage's markers keep their wires.
+  set marked [expr {$eco_reroute_marked ? [marked_nets $drc_file] : {}}]
   global_route -start_incremental
 
   # EDITS

@@ -27,7 +27,18 @@ proc buffer_outputs {buffer_cell} {
       set index [incr count]
     }
     set inst [odb::dbInst_create $block $master port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_net_$index]
+    # The port keeps a net of its own name. A net that bore the port's name stays behind the buffer under a new
+    # one, or the written netlist would join the port to the buffer's input, a loop that the engine's sign-off
+    # found through buf_release (run signoff-engine-8).
+    set port_name [$bterm getName]
+    if {[$net getName] eq $port_name} {
+      $net rename port_source_$index
+    }
+    if {[$block findNet $port_name] eq "NULL"} {
+      set port_net [odb::dbNet_create $block $port_name]
+    } else {
+      set port_net [odb::dbNet_create $block port_net_$index]
+    }
     $bterm disconnect
     $bterm connect $port_net
     [$inst findITerm A] connect $net

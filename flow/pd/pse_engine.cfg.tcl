@@ -65,6 +65,9 @@ set eco_rounds 1
 set eco_sizing_only 1
 set eco_route_end_iter 20
 set eco_padding 1
+# The route stage's markers at the SRAM pins keep their wires: routed again, g_buffer[1]'s read_data[46] went from
+# one marker to three and a short with read_data[238] (run eco-engine-5).
+set eco_reroute_marked 0
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_buffer_cell BUFx2_ASAP7_75t_L
