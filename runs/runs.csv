@@ -143,3 +143,30 @@ signoff-tile-6,pse_tile,signoff,8d6ce68,-0.0202,,0.0085,,1,2256.8,,"trial folder
 signoff-engine-7,pse_engine,signoff,8d6ce68,-0.0353,,-0.0071,,2,3768.7,,"signoff --record on the engine of clean-build-3 under the rows written from signoff-engine-6: SIGNOFF OPEN, 24 passed; open routing slack electrical"
 signoff-table-5,pse_table,signoff,8d6ce68,-0.110,,0.0075,,108,2340.6,,"signoff --record on the table of clean-build-3: SIGNOFF OPEN, 22 passed; open ir drc slack clocks electrical"
 signoff-tile-7,pse_tile,signoff,8d6ce68,-0.0110,,0.0100,,0,2256.4,,"signoff --record on the top of clean-build-3 under the rows written from signoff-tile-5: SIGNOFF OPEN, 21 passed; open mutants ir drc lvs slack clocks electrical levels; power 95.0 mW where the make run of the same layout read 5.5 mW, and IR 42.2% VDD 39.5% VSS where it read 39.98% and 38.98% (cause not looked into)"
+eco-engine-2,pse_engine,eco,955ba43,,,,,,,,"sizing-only ECO round on the routed engine of clean-build-3 with the SRAM move still set: before setup -35.2 ps hold FF -7.1 ps; 53 hold cells swapped, 11 port buffers, 61 hold cells; 772 nets routed again; first route stopped on DRT-1231 (hit[61]/SI), second began at 15019 markers (4047 after its second pass, about 20 minutes a pass); stopped"
+eco-engine-3,pse_engine,eco,955ba43,,,,,,,,"as eco-engine-2 without the SRAM move: 125 cells changed, 252 nets; first route 548 markers after pass 0, then DRT-1231 on pattern_mask[72]/SI; the second attempt began from thousands of markers; stopped"
+eco-table-3,pse_table,eco,955ba43,,,,,,,,"full ECO round on the table rebuilt with its SRAM clock branch: before setup -33.7 ps hold FF -1.2 ps slew SS 233; 377 cells changed, 748 nets; first route stopped on DRT-1231 (bank_data[277]/SE), second at 6403 markers at 70% of its first pass; stopped"
+eco-engine-4,pse_engine,eco,188cb58,,,,,,,,"as eco-engine-3 with a site of padding beside the new cells, before pattern_mask[72]/SI joined the reroute pins: the first route stopped on DRT-1231 on the same pin, pattern_mask[72]/SI, and the second began from 6835 markers at 60% of its first pass; stopped"
+tile-groute-taps-1,pse_tile,route,955ba43,-0.0175,,0.0100,,,,,"trial folder on the views of clean-build-3 with the H-tree split at E2 and E3 and the tree stage on an M6 estimate: tree stage spread 2.5 ps, insertion 225.3 ps; global route after repair: taps 226.7 226.7 231.6 261.1 251.5 ps at SS (table E0 E1 E2 E3), spread 34.4 ps"
+tile-groute-taps-2,pse_tile,route,955ba43,,,,,,,,"as tile-groute-taps-1 with the tree stage on an M5 estimate: tree stage spread 11.2 ps, insertion 253.4 ps; global route 252.3 252.4 231.8 237.8 230.9 ps at SS, spread 21.6 ps; 10.3 ps at FF"
+tile-grepair-taps-3,pse_tile,route,955ba43,-0.0175,,0.0100,,,,,"as tile-groute-taps-2 with the taps trimmed on the global route before repair: spread 21.6 to 6.1 ps, 5.3 ps after repair; 1495 and 73 hold cells (1072 in clean-build-3); worst setup -17.5 ps on scan_out[53]"
+tile-ir-probe-1,pse_tile,pdn,955ba43,,,,,,,,"analyze_power_grid on the placed top with the top straps as sources, placement parasitics, activity 0.2 (a probe, not sign-off): grid halo 1.08 um all round (clean-build-3) VDD 51.65% VSS 54.89%; halo 0.432 um above and below VDD 1.12% VSS 2.29%"
+tile-route-13,pse_tile,route,7ad5ef4,-0.0524,-0.0859,0.0095,0,0,,,"trial folder on the views of clean-build-3, flow of 7ad5ef4 but for the trim at global route, which took sizes below the cell's own only (tile-grepair-taps-3): markers 9297 3026 2209 580 310 295 205 124 113 96 38 32 5 5 4 0 (clean at pass 16, 42 minutes at six threads); routed taps 240.7 239.1 215.1 240.7 247.7 ps at SS (table E0 E1 E2 E3), spread 32.6 ps; ECO round with the tap trim: spread 4.8 ps trimmed, 134 cells and 252 nets, markers 991 66 33 16 16 0; after it setup -52.4 ps (scan_out[53]) hold FF +9.5 ps; taps 4.3 ps at SS and 18.3 ps at FF; hold cells 10.5% of the top's cell area"
+signoff-tile-8,pse_tile,signoff,7ad5ef4,,,,,1,,,"trial folder on tile-route-13, --only ir drc routing lvs: IR VDD passes, VSS 2.27% at clkbuf_2_2_0_clk_leaf_north (171.6, 192.8) in the channel under E2 and E3; 1 M7 spacing marker between clk_htree_north_2 and net3310 at (220.8, 192.4); 108 M4.S.2 in the table's outline; LVS 4 shorts through the engines of clean-build-3"
+eco-table-4,pse_table,eco,dc2f472,-0.1178,-0.3000,-0.0070,,1,,,"table rebuilt from its tree stage with its SRAM clock branch and a site of padding beside the ECO round's cells: tree stage SRAM lead 51.3 to 51.8 ps at FF (placement parasitics); route markers 11258 3693 3183 388 52 15 12 12 then 1 to pass 64; ECO before setup -33.7 ps hold FF -1.2 ps slew SS 233, 377 cells and 748 nets, markers 11395 667 522 49 6 6 then 1; after it setup -117.8 ps hold FF -7.0 ps slew SS 119; SRAM lead on the extracted route -4.2 to 34.7 ps at FF (banks 2 and 3 under 4 ps), flops 372.8 ps mean at SS; not kept"
+eco-engine-5,pse_engine,eco,6f5adc4,0.0100,0.0000,0.0100,,4,,,"sizing-only ECO round on the routed engine of clean-build-3 with pattern_mask[72]/SI among the reroute pins: before setup -35.2 ps hold FF -7.1 ps; 53 hold cells swapped, 11 port buffers (buf_release and the 10 scan outputs), setup met by sizing, 61 hold cells; 125 cells and 252 nets; markers 548 194 187 12 5 5 4 4 4 4 4 4 4 6 4 4 4 (41 minutes); after it setup +10.0 ps hold FF +10.0 ps, slew 240 pins at SS; 4 M4 markers at the SRAM pins (the route stage's 2, and read_data[46] of g_buffer[1] rerouted onto 3); SRAM lead 56.4 and 59.7 ps at FF, flops 344.0 ps mean at SS on the extracted route"
+signoff-engine-8,pse_engine,signoff,6f5adc4,0.0089,,,,4,3774.2,,"signoff --record on the engine of eco-engine-5: SIGNOFF FAIL, 19 passed; setup and hold met (rows to remove), port buffers pass; rtl, equiv and structure fail on a loop through buf_release: the port buffer's input net kept the port's name, so the written netlist joined the port to the buffer's input; routing and LVS fail on a short between read_data[46] and read_data[238] of g_buffer[1], which the round had routed again from the route stage's markers; slew 240 pins at SS; IR, DRC, power pass"
+eco-engine-6,pse_engine,eco,db58852,0.0100,0.0000,0.0100,,2,,,"sizing-only ECO round on the routed engine of clean-build-3 as committed in db58852 (port nets keep their names, marked nets keep their wires): before setup -35.2 ps hold FF -7.1 ps; 53 hold cells swapped, 11 port buffers, 61 hold cells; 125 cells and 250 nets; markers 512 187 179 10 3 3 then 2 (37 minutes); after it setup +10.0 ps hold FF +10.0 ps slew 238 pins at SS, the route stage's 2 markers; SRAM lead 56.4 and 59.7 ps at FF; flops 344.0 ps mean at SS, 176.2 ps at FF; hold cells 9.17% of cell area"
+signoff-engine-9,pse_engine,signoff,db58852,0.0097,,0.0100,,2,3774.2,,"signoff --record on the engine of eco-engine-6: SIGNOFF FAIL, 23 passed, only on the three rows that no longer fail (setup, hold, port buffers); rtl, equiv, structure and LVS pass; routing the route stage's 2 M4 markers; slew 238 pins at SS, 114 at TT, 109 at FF; IR 0.31%; power 13.4 mW"
+signoff-engine-10,pse_engine,signoff,db58852,0.0097,,0.0100,,2,3774.2,,"signoff --record on the same engine under the rows written from signoff-engine-9: SIGNOFF OPEN, 24 passed; open routing electrical"
+check-targets-engine-4,pse_engine,targets,db58852,,,,,,,,"engine of eco-engine-6: utilization 55.99% (miss), SLVT 5.58%, hold cells 9.17%"
+slew-engine-probe-1,pse_engine,route,955ba43,,,,,,,,"session on the engine of clean-build-3 (5_1_groute.odb with its global routes, both corners): 74 pins over 0.32 ns at SS on the global route, where the final SPEF gives 238; _44964_/A1 344 to 451 ps, place2377/A 321 to 403 ps, _45491_/A 394 to 423 ps, _32810_/B 671 to 605 ps; the violators sit on 41 nets, most driven by placement buffers with 17 to 23 pins"
+tile-route-14,pse_tile,route,db58852,,,0.0100,0,0,,,"the top from synthesis on the table of clean-build-3 and the engine's views (those of clean-build-3 to its tree stage, of eco-engine-5 from its global route, of eco-engine-6 for its ECO round), flow of db58852: tree stage spread 11.2 ps, insertion 253.4 ps; global route demand 855706, no overflow; taps on the global route 252.9 252.8 232.3 260.8 251.2 ps at SS (table E0 E1 E2 E3), 13.8 ps after the trim, 34.5 ps after repair; 1497 and 55 hold cells, setup +5.7 ps; markers 9439 3335 2377 695 327 129 92 92 12 10 10 0 (clean at pass 12, 63 minutes at six threads)"
+tile-eco-5,pse_tile,eco,db58852,-0.0900,-0.1857,0.0094,,0,,,"ECO round on tile-route-14: before setup -83.5 ps hold FF -2.5 ps; routed taps 249.0 246.8 213.3 245.6 254.8 ps at SS, spread 41.6 ps, trimmed to 14.9 ps (E1 14.4 ps early at its last size); 5 port buffers (scan_out[1..3], s_axil_bresp[0], s_axil_rresp[0]); 121 cells and 234 nets, markers 855 75 38 1 1 0; after it setup -90.0 ps on scan_out[53] from the table's chain, hold FF +9.4 ps, taps 15.3 ps at SS; hold cells 10.43% of the top's cell area; finish and GDS 148 cells 0 errors"
+scan-final-5,all,scan,db58852,,,,,,,,"engine of eco-engine-6 (10 chains, 3536 flops) and top of tile-eco-5 (56 chains, 19327 flops) on their final netlists: every chain shifted its pattern through; the table's final netlist is that of clean-build-3 (scan-final-4)"
+floorplan-tile-6,pse_tile,floorplan,db58852,,,,,,,,"top of tile-route-14: 1 miss, the four collector clock gates of the E2 and E3 slots in the table to E0 channel, as before"
+signoff-tile-9,pse_tile,signoff,db58852,-0.0682,,0.0094,,0,2271.7,,"signoff --record on the top of tile-eco-5: SIGNOFF FAIL, 20 passed, failed only on the rows that no longer fail (LVS shorts, port buffers); setup -26.7 ps on m_result_ready (2 endpoints), output setup -68.2 ps on scan_out[53] (3 ports); slew 38 pins at SS; clock-pin slew 4 pins at TT (67.8 ps); IR 8.41% VDD 6.56% VSS at the table's supply pins, power 95.0 mW of which 89.5 mW in the partitions; routing passes; 120 M4.S.2 in the table's outline; hold passes"
+signoff-table-6,pse_table,signoff,db58852,-0.110,,0.0075,,108,2340.6,,"signoff --record on the table of clean-build-3 again, the same layout as signoff-table-5, for the sign-off outputs that the top's flat timing reads: SIGNOFF OPEN, 21 passed (lock not applicable in that folder); open ir drc slack clocks electrical"
+flat-final-5,pse_tile,flat,db58852,-0.0783,-0.2501,0.0017,,,,,"tile-eco-5 with the sign-off SPEF of signoff-engine-10, signoff-table-6 and the second top run: func SS -78.3/+14.5 ps (scan_out[53] from the table's last scan flop; top to E2 -57.7 ps, top to E0 -35.8 ps); func FF +104.9/+1.7 ps (E1 to top); scan_shift SS +450.6/+26.8, FF +473.3/+1.7; flop latency 498.4 to 657.2 ps at SS (skew 158.8), 299.3 to 402.2 ps at FF (skew 102.9)"
+signoff-tile-10,pse_tile,signoff,db58852,-0.0682,,0.0094,,0,2271.7,,"signoff --record on the same top under the rows written from signoff-tile-9: SIGNOFF OPEN, 21 passed; open mutants ir drc slack clocks electrical levels"
+check-targets-tile-5,pse_tile,targets,db58852,,,,,,,,"tile-eco-5 with flat-final-5 and the SPEF of signoff-tile-10: taps 15.3 ps at SS (pass), 32.9 ps at FF (E2 and E3 latest); latest flop 657.2 ps at SS; skew 158.8 ps at SS and 102.9 ps at FF; hold cells 10.43% of the top (miss), 8.79% whole; SLVT 8.75% top, 6.44% whole; channels 11.66 um"

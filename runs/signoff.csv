@@ -2,18 +2,18 @@ name,figure,value
 pse_engine,bench_cycles,53868
 pse_engine,bench_cycles_per_packet,64
 pse_engine,bench_ingress_gbps,256
-pse_engine,cell_area_um2,3768.71
+pse_engine,cell_area_um2,3774.19
 pse_engine,core_area_um2,12380.6
 pse_engine,die_area_um2,12874.3
 pse_engine,excepted_endpoints,0
 pse_engine,exceptions,1
-pse_engine,hold_slack_ns,-0.007062
+pse_engine,hold_slack_ns,0.010003
 pse_engine,period_ns,1
-pse_engine,power_mw,13.3948
-pse_engine,setup_slack_ns,-0.03534
+pse_engine,power_mw,13.3957
+pse_engine,setup_slack_ns,0.009748
 pse_engine,synth_cells,25067
 pse_engine,timed_endpoints,15482
-pse_engine,wire_length_um,308492
+pse_engine,wire_length_um,308654
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256
@@ -32,16 +32,16 @@ pse_table,wire_length_um,520477
 pse_tile,bench_cycles,53868
 pse_tile,bench_cycles_per_packet,64
 pse_tile,bench_ingress_gbps,256
-pse_tile,cell_area_um2,2256.44
+pse_tile,cell_area_um2,2271.74
 pse_tile,core_area_um2,143557
 pse_tile,die_area_um2,146877
 pse_tile,excepted_endpoints,56
 pse_tile,exceptions,4
-pse_tile,hold_slack_ns,0.010002
+pse_tile,hold_slack_ns,0.009382
 pse_tile,max_delays_ns,0.5
 pse_tile,period_ns,1
-pse_tile,power_mw,94.9806
-pse_tile,setup_slack_ns,-0.011033
+pse_tile,power_mw,94.9743
+pse_tile,setup_slack_ns,-0.068162
 pse_tile,synth_cells,6470
 pse_tile,timed_endpoints,15824
-pse_tile,wire_length_um,483314
+pse_tile,wire_length_um,482994

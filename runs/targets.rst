@@ -361,6 +361,28 @@ that the engine's own run misses by 7.1 ps. Against the fourth pass, the
 taps spread wider (E2 again latest), and the engine under them is another
 build (runs/clean_build.rst).
 
+Routed tile after the closure pass
+----------------------------------
+
+``make check-targets-tile`` on the top of run tile-eco-5, with the flat
+summaries of run flat-final-5 and the SPEF of run signoff-tile-10 (run
+check-targets-tile-5; "Hold, clock tree and grid closure")::
+
+    PASS pse_tile tap_arrival SS: spread 15.3 ps (u_engine0 255.6, u_engine1 240.6, u_engine2 255.9, u_engine3 254.4, u_table 254.0 ps), limit 20 ps
+    FAIL pse_tile tap_arrival FF: spread 32.9 ps (u_engine0 148.3, u_engine1 142.7, u_engine2 175.6, u_engine3 174.2, u_table 152.5 ps), limit 20 ps
+    FAIL pse_tile insertion_delay SS: 657.2 ps latest of 19327 flops, limit 600 ps
+    FAIL pse_tile flop_skew SS: 158.8 ps (498.4 to 657.2 ps), limit 100 ps
+    FAIL pse_tile flop_skew FF: 102.9 ps (299.3 to 402.2 ps), limit 100 ps
+    FAIL pse_tile hold_buffers: 10.43% of cell area (2321 buffers, 236.9 of 2271.7 um2, such as hold3875), limit under 10%
+    PASS pse_tile hold_buffers_whole: 8.79% of cell area (17031 buffers, 1732.0 of 19709.1 um2, such as hold3875), limit under 10%
+
+The taps are trimmed at SS only. At FF the trimmed tap buffers of E2 and
+E3 (BUFx8) come out about 25 ps later than the others. The taps now all
+stand near the latest, about 36 ps later than the earlier ones did, so the
+latest flop moved from 619.8 to 657.2 ps at SS; the flop skew at SS is
+unchanged (158.6 and 158.8 ps). Flat hold passes at both corners
+(+1.7 ps at FF).
+
 Open points
 -----------
 

@@ -17,12 +17,16 @@ north-east corner for the cluster's cache slice.
 The design is **not signed off**. Every level is routed to GDS and has a
 whole sign-off run on record, and the RTL is frozen (runs/rtl_freeze.rst).
 `make signoff` has run end to end from a clean checkout (run clean-build-3,
-runs/clean_build.rst). The top now routes clean, since the mirrored engines'
-pins stand on its tracks, and is finished from an ECO round that fixed its
-hold (runs/pse_tile_route5.rst). Every level ends SIGNOFF OPEN, every miss
-on the open list. The engine of that build misses hold by 7.1 ps, brought
-in by its tree stage, which does not repeat exactly. The table below gives
-each target against the latest measured figure.
+runs/clean_build.rst). Since then (run record "Hold, clock tree and grid
+closure") the engine is finished from a sizing-only ECO round that meets
+its setup and hold and buffers its output ports, which also ends the top's
+LVS shorts; the H-tree splits at E2 and E3 and its taps are trimmed on the
+global and on the extracted route; and the top's grid reaches the first row
+over each partition. The table's
+SRAM clocks still lead by less than 45 ps: a branch of their own did not
+keep its lead once routed. Every level ends SIGNOFF OPEN, every miss on
+the open list (runs signoff-engine-10, signoff-table-6, signoff-tile-10).
+The table below gives each target against the latest measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -31,25 +35,25 @@ each target against the latest measured figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
-| core clock, routed at SS | 1.0 GHz | engine -35.3 ps on an input (28 endpoints); table -110.4 ps on one input; top -4.1 ps on one input and -11.0 ps on one scan output; flat timing -45.0 ps (a scan output) | runs signoff-engine-6, signoff-table-4, signoff-tile-5, flat-final-4 |
-| hold at SS and FF | met | engine -7.1 ps at FF on one scan path (open); table +7.5 ps; top +9.8 ps after its ECO round; flat timing -4.9 ps inside E0 | same runs |
+| core clock, routed at SS | 1.0 GHz | engine +9.7 ps; table -110.4 ps on one input; top -26.7 ps on one input and -68.2 ps on three scan outputs; flat timing -78.3 ps on scan_out[53] | runs signoff-engine-10, signoff-table-4, signoff-tile-9, flat-final-5 |
+| hold at SS and FF | met | engine +10.0 ps at FF; table +7.5 ps; top +9.4 ps after its ECO round; flat timing +1.7 ps at FF | same runs |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | runs/synthesis.rst |
-| utilization per partition | 53% | engine 55.95% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets-engine-3 on the final databases |
+| utilization per partition | 53% | engine 55.99% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets-engine-4, check-targets-engine-3 (table) on the final databases |
 | plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-4 |
-| SLVT share | at most 25% of cells | engine 5.60%, table 10.87%, top 8.56% routed | check-targets-engine-3, check-targets-tile-4 |
-| hold buffers | under 10% of cell area | engine 9.06%, table 4.73%, top 9.82% routed; 8.63% over the whole tile | check-targets-engine-3, check-targets-tile-4 |
-| SRAM clock lead at FF | at least 45 ps | engine 48.9 and 53.0 ps at its tree stage (placement parasitics, estimate); table -10.1 to 36.4 ps (open row) | clean-build-3, final-table |
-| partition insertion delay | table matched to engine | flops 362.6 ps in the engine and 357.9 ps in the table at SS at their tree stage (placement parasitics, estimate); the final views gave 295.7 and 379.7 ps in the third pass and were not measured again (open) | clean-build-3, tile-cts-3 |
-| H-tree tap arrivals | within 20 ps | 49.3 ps at SS, 53.0 ps at FF on the routed top, E2 latest (open) | check-targets-tile-4 |
-| insertion delay, flop skew | 600 ps, 100 ps | latest flop 619.8 ps at SS, skew 158.6 ps at SS and 94.2 ps at FF (open) | check-targets-tile-4 (runs/targets.rst) |
+| SLVT share | at most 25% of cells | engine 5.58%, table 10.87%, top 8.75% routed | check-targets-engine-4, check-targets-tile-5 |
+| hold buffers | under 10% of cell area | engine 9.17%, table 4.73%, top 10.43% routed (open); 8.79% over the whole tile | check-targets-engine-4, tile-eco-5, check-targets-tile-5 |
+| SRAM clock lead at FF | at least 45 ps | engine 56.4 and 59.7 ps on its extracted route; table -10.1 to 36.4 ps (open row; a branch of their own read -4.2 to 34.7 ps routed and was dropped) | eco-engine-6, final-table, eco-table-4 |
+| partition insertion delay | table matched to engine | flops 344.0 ps in the engine and 374.8 ps in the table at SS, mean on their extracted routes (open) | eco-engine-6, clean-build-3 |
+| H-tree tap arrivals | within 20 ps | 15.3 ps at SS and 32.9 ps at FF on the routed top, E2 and E3 latest at FF (open at FF) | check-targets-tile-5, tile-eco-5 |
+| insertion delay, flop skew | 600 ps, 100 ps | latest flop 657.2 ps at SS, skew 158.8 ps at SS and 102.9 ps at FF (open) | check-targets-tile-5 ("Own targets and flat timing") |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | runs/scan.rst |
-| global route overflow | none | engine 0, table 0, top 0 | clean-build-3 |
-| detailed route markers | none | engine 2 at an SRAM's pins (open), table 0, top 0 after its route and its ECO round | route-engine-4, eco-table-2, tile-route-11, tile-eco-4 |
-| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.31%; table 6.95% at an SRAM clock buffer; top 39.98% on the first row over the table, whose rails the grid did not reach (open) | signoff-engine-6, signoff-table-4, signoff-tile-5 |
+| global route overflow | none | engine 0, table 0, top 0 | clean-build-3, tile-route-14 |
+| detailed route markers | none | engine 2 at an SRAM's pins (open), table 0, top 0 after its route and its ECO round | eco-engine-6, eco-table-2, tile-route-14, tile-eco-5 |
+| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.31%; table 6.95% at an SRAM clock buffer; top 8.41% on VDD and 6.56% on VSS at the table's supply pins (open); the first row over the table, 39.98% before, is now fed by the straps | signoff-engine-10, signoff-table-4, signoff-tile-9 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| sign-off | SIGNOFF PASS at every level | engine OPEN with 24 checks passing, table OPEN with 22, top OPEN with 21, run with --record under the rows written from the make run, where the engine ended FAIL on its new hold miss and the top FAIL on rows that no longer failed | signoff-engine-7, signoff-table-5, signoff-tile-7 (make run: signoff-engine-6, signoff-table-4, signoff-tile-5) |
+| sign-off | SIGNOFF PASS at every level | engine OPEN with 24 checks passing, table OPEN with 22, top OPEN with 21 | signoff-engine-10, signoff-table-5, signoff-tile-10 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
@@ -71,25 +75,25 @@ from a report, a review finding or a failing test.
 
 Misses stand in `signoff/pending` with their figures. The main ones are:
 
-- the top's static IR drop: the grid stops 1.08 um from the partitions
-  while the rows come to 0.54 um, so the first row over the table is fed
-  from the core's edge alone; a trial grid halo of 0.54 um cured VDD but
-  not VSS (runs/pse_tile_route5.rst);
-- the engine: its tree stage does not repeat exactly, and the clean build's
-  engine misses hold by 7.1 ps and setup by 35.3 ps with no ECO round;
-  also its slew, two router markers at an SRAM's pins, its utilization and
-  its unbuffered scan outputs. Synthesis merged its equal buf_release and
-  res_valid registers, so both ports are one net inside it and the top's
-  layout check reads four shorts;
-- the top's slew on long repeater nets (routed slew up to 2.6 times the
-  global route's estimate), the table's scan output budget in func mode, one
-  input path and three unbuffered scan outputs;
-- the clock: the routed H-tree spreads its taps by 49 ps, the latest flop
-  arrives at 620 ps, the flop skew is 159 ps at SS, and the collector's
-  clock gates for E2 and E3 sit in the channel between the table and E0;
-- the table's setup, slew, SRAM clock lead, IR drop at the channel tops and
-  M4 spacing at the SRAM edges;
-- the top's mutant score (25 of 30, against 26).
+- the top's static IR drop, 8.41% on VDD at the table's supply pins, where
+  the partitions draw 89.5 mW of the tile's 95.0 mW through the top's grid;
+- the table's SRAM clock lead (-10.1 to 36.4 ps at FF against 45 ps): a
+  branch of their own led by 51 ps at its tree stage but not once routed
+  ("Hold, clock tree and grid closure"); and the table's insertion delay, 31 ps later than the
+  engine's at SS;
+- the clock at the top: the latest flop and the flop skew across the tile,
+  the taps at FF, and the collector's clock gates for E2 and E3 in the
+  channel between the table and E0; the H-tree routes mostly on M4 and M5,
+  where the plan puts it on M6 and M7;
+- slew: the engine's placement buffers with about 20 sinks, the table's
+  and the top's long repeater nets, all above the global route's estimate
+  once routed, and no ECO round repairs slew;
+- the table's scan outputs in func mode (-68.2 ps at the top), one input of
+  the top, the table's setup and IR drop at its channel tops, M4 spacing at
+  the table's SRAM edges, and the engine's two router markers at its SRAM
+  pins and its utilization;
+- the top's hold-cell share (10.43%) and mutant score (25 of 30, against
+  26).
 
 `runs/runs.csv` lists every run, and the records in `runs/` explain the
 ones that decided something.
