@@ -15,18 +15,18 @@ The tile is a top (`pse_tile`) with two hardened partition types: the engine
 north-east corner for the cluster's cache slice.
 
 The design is **not signed off**. Every level is routed to GDS and has a
-whole sign-off run on record, and the RTL is frozen (runs/rtl_freeze.rst).
-`make signoff` has run end to end from a clean checkout (run clean-build-3,
-runs/clean_build.rst). Since then (run record "Hold, clock tree and grid
-closure") the engine is finished from a sizing-only ECO round that meets
-its setup and hold and buffers its output ports, which also ends the top's
-LVS shorts; the H-tree splits at E2 and E3 and its taps are trimmed on the
-global and on the extracted route; and the top's grid reaches the first row
-over each partition. The table's
-SRAM clocks still lead by less than 45 ps: a branch of their own did not
-keep its lead once routed. Every level ends SIGNOFF OPEN, every miss on
-the open list (runs signoff-engine-10, signoff-table-6, signoff-tile-10).
-The table below gives each target against the latest measured figure.
+whole sign-off run on record, and the RTL is frozen ("RTL freeze"). `make
+signoff` has run end to end from a clean checkout (run clean-build-3,
+"Partitions from a clean checkout"). Since then (run record "Hold, clock
+tree and grid closure") the engine is finished from a sizing-only ECO round
+that meets its setup and hold and buffers its output ports, which also ends
+the top's LVS shorts; the H-tree splits at E2 and E3 and its taps are
+trimmed on the global and on the extracted route; and the top's grid reaches
+the first row over each partition. The table's SRAM clocks still lead by
+less than 45 ps: a branch of their own did not keep its lead once routed.
+Every level ends SIGNOFF OPEN, every miss on the open list (runs
+signoff-engine-10, signoff-table-6, signoff-tile-10). The table below gives
+each target against the latest measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -39,7 +39,7 @@ The table below gives each target against the latest measured figure.
 | hold at SS and FF | met | engine +10.0 ps at FF; table +7.5 ps; top +9.4 ps after its ECO round; flat timing +1.7 ps at FF | same runs |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
-| OFFSETS | 12 to 20, 16 planned | 16 | runs/synthesis.rst |
+| OFFSETS | 12 to 20, 16 planned | 16 | "Trial synthesis" |
 | utilization per partition | 53% | engine 55.99% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets-engine-4, check-targets-engine-3 (table) on the final databases |
 | plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-4 |
 | SLVT share | at most 25% of cells | engine 5.58%, table 10.87%, top 8.75% routed | check-targets-engine-4, check-targets-tile-5 |
@@ -48,7 +48,7 @@ The table below gives each target against the latest measured figure.
 | partition insertion delay | table matched to engine | flops 344.0 ps in the engine and 374.8 ps in the table at SS, mean on their extracted routes (open) | eco-engine-6, clean-build-3 |
 | H-tree tap arrivals | within 20 ps | 15.3 ps at SS and 32.9 ps at FF on the routed top, E2 and E3 latest at FF (open at FF) | check-targets-tile-5, tile-eco-5 |
 | insertion delay, flop skew | 600 ps, 100 ps | latest flop 657.2 ps at SS, skew 158.8 ps at SS and 102.9 ps at FF (open) | check-targets-tile-5 ("Own targets and flat timing") |
-| scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | runs/scan.rst |
+| scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | "Scan chain stitching" |
 | global route overflow | none | engine 0, table 0, top 0 | clean-build-3, tile-route-14 |
 | detailed route markers | none | engine 2 at an SRAM's pins (open), table 0, top 0 after its route and its ECO round | eco-engine-6, eco-table-2, tile-route-14, tile-eco-5 |
 | static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.31%; table 6.95% at an SRAM clock buffer; top 8.41% on VDD and 6.56% on VSS at the table's supply pins (open); the first row over the table, 39.98% before, is now fed by the straps | signoff-engine-10, signoff-table-4, signoff-tile-9 |
@@ -68,7 +68,7 @@ branches at every level. The engine's outline is 94.608 x 136.08 um and
 the table's 208.224 x 164.16 um. At 53% in every region the tile would
 need a box of about 344 x 296 um with a notch of a quarter of it. It is
 built as 435.89 x 336.96 um with a notch of 212.54 x 146.88 um, for the
-reasons in runs/rtl_freeze.rst. From here an RTL change needs a reason
+reasons in "RTL freeze". From here an RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## What is open
@@ -126,8 +126,8 @@ not measure (`make check-targets-engine` and the same for `table` and
 `tile`), flat timing across the hierarchy (`make flat-timing`) and the
 floorplan check. Each sign-off and each own check is a target of its own,
 so `make -k -j3 signoff` runs all of them when one fails. It takes about
-four hours: its run from a clean checkout (clean-build-3,
-runs/clean_build.rst) built the partitions in two hours and the top in
+four hours: its run from a clean checkout (clean-build-3, "Partitions
+from a clean checkout") built the partitions in two hours and the top in
 another two, through its route, its ECO round (`make eco-tile`, from which
 the top is finished) and its GDS.
 
