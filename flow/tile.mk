@@ -61,7 +61,7 @@ $(TILE_BUILD)/%_clocks_SS.rpt $(TILE_BUILD)/%_clocks_FF.rpt: $(TILE_BUILD)/%.odb
 # ROUTE AND FINISH
 # Global route and the repair on its parasitics are a stage of their own, so
 # that congestion and timing are judged before the detailed route starts.
-$(TILE_BUILD)/5_1_groute.odb: $(TILE_BUILD)/4_cts.odb flow/pd/tile_groute.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
+$(TILE_BUILD)/5_1_groute.odb: $(TILE_BUILD)/4_cts.odb flow/pd/tile_groute.tcl flow/pd/tile_htree_route.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_groute.tcl $(TILE_CHECK)
 	grep -E '^(htree|tns|wns|worst slack)|^Total' $(TILE_LOG)
 

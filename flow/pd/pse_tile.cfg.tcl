@@ -81,11 +81,9 @@ set max_slew 320
 set corner SS
 
 # CLOCK TREE
-# The tree stage balances the taps on an M5 wire estimate, since the global
-# router puts the tree mostly on M4 and M5. On an M6 estimate the taps spread
-# by 34.4 ps at SS on the global route, on an M5 one by 21.6 ps (runs
-# tile-groute-taps-1 and -2), and the repair at global route then trims them.
-set htree_estimate_layer M5
+# The H-tree is routed on M6 and M7, so the tree stages estimate clock wires
+# on M6.
+set htree_estimate_layer M6
 set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_tap_buffer BUFx16f_ASAP7_75t_L
 set htree_pad_buffer BUFx4_ASAP7_75t_L
@@ -109,10 +107,18 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 # ROUTE
 set htree_wire_width 0.16
 set htree_wire_spacing 0.072
-# Clock nets route on M4 to M7. On M2 and M3 (two to three times the
-# resistance per micron of M4 and M5) the leaf trees that the tree stage had
-# balanced on an M5 estimate spread at global route, and hold repair added
-# 2,254 delay cells; on M4 to M7 it added 973 and setup met.
+# The H-tree is routed alone on these layers, and its routes then replace the
+# ones that the full route gave it. On M4 to M7 the router had put it on M4
+# and M5 (375.5 and 291.6 um, run tile-route-14).
+set htree_routing_layers M6-M7
+# The router gives this range to every clock net that drives no register,
+# which takes in the inner nets of the leaf trees. With clock nets on M2 and
+# M3 (two to three times the resistance per micron of M4 and M5) the leaf
+# trees spread at global route and hold repair added 2,254 delay cells, and on
+# M4 to M7 it added 973. On M6 and M7 the inner nets of the north leaf tree
+# crowded the few M6 tracks between the straps in the channel under E2 and E3,
+# and the global route had not converged after 50 passes (run
+# tile-groute-htree-1).
 set clock_routing_layers M4-M7
 if {[info exists ::env(TILE_CLOCK_LAYERS)]} {
   set clock_routing_layers $::env(TILE_CLOCK_LAYERS)

@@ -170,20 +170,32 @@ proc skip_unbuilt_partitions {} {
 }
 
 # TAP TRIM
-# Late arrival of the H-tree at a partition's clock pin, at the corner that
-# binds setup when both are loaded.
-proc tap_arrival {name} {
-  return [get_property [get_pins $name/clk] arrival_max_rise]
+# Late arrival of the H-tree at a partition's clock pin at SS, and early
+# arrival at FF, with both corners loaded.
+proc tap_arrival {name {corner SS}} {
+  set property [expr {$corner eq "SS" ? "arrival_max_rise" : "arrival_min_rise"}]
+  return [get_property [get_pins $name/clk] $property]
 }
 
 proc report_taps {tag} {
   global table_instance engine_instances
-  set values {}
-  foreach name [concat $table_instance $engine_instances] {
-    lappend values [tap_arrival $name]
-    puts [format "tap %s %-10s SS %6.1f ps" $tag $name [lindex $values end]]
+  foreach corner {SS FF} {
+    set values {}
+    foreach name [concat $table_instance $engine_instances] {
+      lappend values [tap_arrival $name $corner]
+      puts [format "tap %s %-10s %s %6.1f ps" $tag $name $corner [lindex $values end]]
+    }
+    puts [format "tap %s spread %s %.1f ps" $tag $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
-  puts [format "tap %s spread SS %.1f ps" $tag [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# The latest tap at each corner, as a dictionary by corner.
+proc latest_taps {names} {
+  set latest {}
+  foreach corner {SS FF} {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap name $names {tap_arrival $name $corner}]]
+  }
+  return $latest
 }
 
 # The buffers that serve one tap alone, from the tap buffer back to the last
@@ -209,12 +221,29 @@ proc tap_chain {name} {
 }
 
 # One of the given buffers takes the size of the trim list that brings the
-# tap closest to the latest tap without passing it by more than 2 ps. The
-# refresh script runs after each swap, for parasitics that a swap drops.
+# tap closest to the latest tap at both corners, judged by the larger gap,
+# without passing the latest at SS by more than 2 ps. The buffers with most
+# wire behind them are late at FF but not at SS, so a trim judged at SS
+# alone left the taps 15.3 ps apart at SS and 32.9 ps at FF (run
+# check-targets-tile-5). The refresh script runs after each swap, for
+# parasitics that a swap drops.
+proc tap_gap {name latest} {
+  set gaps {}
+  foreach corner {SS FF} {
+    dict set gaps $corner [expr {[dict get $latest $corner] - [tap_arrival $name $corner]}]
+  }
+  return $gaps
+}
+
+proc tap_cost {gaps} {
+  return [expr {max(abs([dict get $gaps SS]), abs([dict get $gaps FF]))}]
+}
+
 proc trim_tap {name latest cells refresh} {
   global htree_trim_buffers
-  set best_gap [expr {$latest - [tap_arrival $name]}]
-  if {$best_gap <= 2.0} {
+  set gaps [tap_gap $name $latest]
+  set best_cost [tap_cost $gaps]
+  if {$best_cost <= 2.0} {
     return
   }
   set best {}
@@ -226,10 +255,11 @@ proc trim_tap {name latest cells refresh} {
       }
       $cell swapMaster [[ord::get_db] findMaster $master]
       uplevel #0 $refresh
-      set gap [expr {$latest - [tap_arrival $name]}]
-      if {$gap >= -2.0 && abs($gap) < abs($best_gap)} {
+      set trial [tap_gap $name $latest]
+      if {[dict get $trial SS] >= -2.0 && [tap_cost $trial] < $best_cost} {
         set best [list $cell $master]
-        set best_gap $gap
+        set best_cost [tap_cost $trial]
+        set gaps $trial
       }
     }
     $cell swapMaster $original
@@ -239,7 +269,8 @@ proc trim_tap {name latest cells refresh} {
     lassign $best cell master
     $cell swapMaster [[ord::get_db] findMaster $master]
     uplevel #0 $refresh
-    puts [format "tap trim %s: %s is %s, %.1f ps before the latest" $name [$cell getName] $master $best_gap]
+    puts [format "tap trim %s: %s is %s, %.1f ps before the latest at SS and %.1f ps at FF" $name [$cell getName] \
+      $master [dict get $gaps SS] [dict get $gaps FF]]
   }
 }
 
@@ -304,4 +335,50 @@ proc read_repair_constraints {} {
   set_dont_use $dont_use_cells
   unset_dont_use $scan_flops
   set_dont_use $repair_dont_use
+}
+
+# H-TREE ROUTES
+# The trunk, the legs and the taps take a wide rule on M6 and M7. The width is
+# the first step of the layers' width table above the minimum, and the
+# spacing is the table's value for wide wires.
+proc htree_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clk_(htree_|tap_)} [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The root net keeps the default rule. It joins ten buffers within 10 um of
+# the clk pin, and on the wide rule the router found no room for it there on
+# M6 and M7 and took all of it to M4 and M5 (run tile-groute-htree-2).
+proc htree_wide_rule {} {
+  global htree_wire_width htree_wire_spacing
+  set block [ord::get_db_block]
+  create_ndr -name htree -width [list M6:M7 $htree_wire_width] -spacing [list M6:M7 $htree_wire_spacing]
+  set wide 0
+  foreach name [htree_net_names] {
+    if {$name ne "clk_htree_root"} {
+      [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule htree]
+      incr wide
+    }
+  }
+  puts "htree: $wide of [llength [htree_net_names]] nets on the wide rule"
+}
+
+# Wire length of the H-tree's guides by layer, in um.
+proc htree_guide_lengths {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  foreach name [htree_net_names] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set length [expr {([$box dx] + [$box dy] - 2 * min([$box dx], [$box dy])) / double([$block getDbUnitsPerMicron])}]
+      set layer [[$guide getLayer] getName]
+      dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + $length}]
+    }
+  }
+  return [dict map {layer length} $lengths {format %.1f $length}]
 }

@@ -58,7 +58,8 @@ extract_in_session $build_dir/5_route.odb $spef
 read_db $build_dir/5_route.odb
 read_tile_corners
 read_repair_constraints
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+# The trim below routes the H-tree nets that it changes again, on their own layers.
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $htree_routing_layers
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -100,7 +101,7 @@ global_route -start_incremental
 # edits and their nets are routed again.
 report_taps routed
 set balanced [built_partitions SS]
-set latest [tcl::mathfunc::max {*}[lmap name $balanced {tap_arrival $name}]]
+set latest [latest_taps $balanced]
 foreach name $balanced {
   trim_tap $name $latest [tap_chain $name] {}
 }

@@ -11,19 +11,17 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clo
 estimate_parasitics -global_routing
 
 # TAP BALANCE ON THE GLOBAL ROUTE
-# The tree stage balances the taps on a one-layer wire estimate, but the
-# global router puts the tree on M4 to M7, and on the global route the taps
-# spread by 34.4 ps at SS with an M6 estimate and 21.6 ps with an M5 one
-# (runs tile-groute-taps-1 and -2). On the global route, the first buffer
-# that serves one tap alone (its leg buffer in the south, its tap buffer in
-# the north) takes the size of the trim list that brings its tap closest to
-# the latest. A swap drops the parasitics of the cell's nets, so they are
-# estimated again from their global routes before the tap is timed. Every
-# size is tried, since a weaker size also loads the net before it less, and
-# the next size down can come out earlier.
+# The tree stage balances the taps on a one-layer wire estimate, which reads
+# the wide wires of the H-tree as narrow ones. On the global route, the first
+# buffer that serves one tap alone (its leg buffer in the south, its tap
+# buffer in the north) takes the size of the trim list that brings its tap
+# closest to the latest at SS and at FF. A swap drops the parasitics of the
+# cell's nets, so they are estimated again from their global routes before
+# the tap is timed. Every size is tried, since a weaker size also loads the
+# net before it less, and the next size down can come out earlier.
 report_taps route
 set balanced [built_partitions SS]
-set latest [tcl::mathfunc::max {*}[lmap name $balanced {tap_arrival $name}]]
+set latest [latest_taps $balanced]
 set block [ord::get_db_block]
 foreach name $balanced {
   set leg [$block findInst htree_leg_$name]
