@@ -34,29 +34,48 @@ if {[info exists ::env(SRAM_LEAD_PS)]} {
   set sram_lead 100
 }
 
-# SRAM BRANCH
-# A level with sram_clock_branch set clocks its SRAMs from a branch of their own, which leaves the clk pin beside
-# the register tree, runs under the SRAM row to each pin channel and climbs it to the pair of clock pins at its
-# top. Those pins stand some 85 um above the nearest register net. On a tap, that wire set most of the lead, and
-# wire delay does not scale with the corner as the buffers do, so a lead of about 70 ps at SS fell under 30 ps at
-# FF. On the branch, buffers set most of the delay. The center and the top of each channel drive long wires or
-# two SRAM clock pins and get BUFx16f, which still fits a channel row segment beside its end caps.
-set sram_branch [expr {[info exists sram_clock_branch] && $sram_clock_branch}]
-proc branch_buffer {name x y input {master_name BUFx12_ASAP7_75t_L}} {
+proc place_buffer {name master_name x y} {
   global block row_height
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set left [expr {round($x) - [$master getWidth] / 2}]
-  $inst setLocation $left [expr {(round($y) / $row_height) * $row_height}]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {(round($y) / $row_height) * $row_height}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
+  return $inst
 }
 
-if {$sram_branch} {
+# CHANNEL TAPS
+# A level with sram_taps set to channel has its SRAM clock pins in pairs at the head of pin channels, some 80 um
+# above the logic. A buffer at the head drives the two pins, which load its net with 50 fF, and a buffer at the
+# foot drives the climb to it. The foot's input joins the tree net, or the clk net itself, that brings the pins
+# closest to the lead at FF. The climb is wire, which does not shrink at FF as the tree's buffers do, so the lead
+# is aimed at FF. A BUFx4 at the head, fed over the climb from the tree, led by -10.1 to 36.4 ps at FF once routed
+# (run final-table). A branch of its own from the clk pin ran its trunk through the crossbar's tracks under the
+# SRAM row, where the router took 230 um of wire for 103 um of distance (run eco-table-4).
+set channel_taps [expr {[info exists sram_taps] && $sram_taps eq "channel"}]
+proc tap_sources {target} {
+  global block dbu
+  set sources {}
+  set clock_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  lappend sources [list [$port_box xMin] [$port_box yMin] $clock_net 0.0]
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+        [[$output getNet] getSigType] ne "CLOCK" || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match sram_clock_* [$inst getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
+    if {$arrival > $target} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend sources [list $x $y [$output getNet] $arrival]
+  }
+  return $sources
+}
+
+if {$channel_taps} {
   set pins {}
   set sram_bottom 1e12
   foreach sram $srams {
@@ -64,43 +83,64 @@ if {$sram_branch} {
     lappend pins [list $pin_x $pin_y $sram]
     set sram_bottom [expr {min($sram_bottom, [[$sram getBBox] yMin])}]
   }
-  set pins [lsort -integer -index 0 $pins]
-  set channels {}
-  foreach {west east} $pins {
-    lappend channels [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [lindex $west 1] \
-      [list [lindex $west 2] [lindex $east 2]]]
-  }
-
-  # TRUNK
-  set clock_port [$block findBTerm clk]
-  set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-  set trunk_y [expr {$sram_bottom - 2 * $row_height}]
-  set half [expr {[llength $channels] / 2}]
-  set halves [list [lrange $channels 0 [expr {$half - 1}]] [lrange $channels $half end]]
-  set head_net [branch_buffer sram_clock_head [$port_box xMin] [expr {[$port_box yMax] + 4 * $row_height}] \
-    [$clock_port getNet]]
-  set center_x [expr {([lindex $channels 0 0] + [lindex $channels end 0]) / 2}]
-  set center_net [branch_buffer sram_clock_center $center_x $trunk_y $head_net BUFx16f_ASAP7_75t_L]
-  set branch_center [$block findInst sram_clock_center]
-
-  # CHANNELS
   set channel_index 0
-  foreach side {west east} group $halves {
-    set side_x 0.0
-    foreach channel $group {
-      set side_x [expr {$side_x + [lindex $channel 0] / double([llength $group])}]
+  foreach {west east} [lsort -integer -index 0 $pins] {
+    set channel_x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+    set head [place_buffer sram_clock_head_$channel_index $sram_head_buffer $channel_x \
+      [expr {[lindex $west 1] - $row_height}]]
+    set foot [place_buffer sram_clock_foot_$channel_index $sram_foot_buffer $channel_x [expr {$sram_bottom + $row_height}]]
+    set sram_net [odb::dbNet_create $block sram_clock_$channel_index]
+    $sram_net setSigType CLOCK
+    set climb_net [odb::dbNet_create $block sram_clock_climb_$channel_index]
+    $climb_net setSigType CLOCK
+    [$head findITerm Y] connect $sram_net
+    [$head findITerm A] connect $climb_net
+    [$foot findITerm Y] connect $climb_net
+    set pin_names {}
+    foreach pin [list $west $east] {
+      [[lindex $pin 2] findITerm clk] connect $sram_net
+      lappend pin_names [[lindex $pin 2] getName]/clk
     }
-    set side_net [branch_buffer sram_clock_$side $side_x $trunk_y $center_net]
-    foreach channel $group {
-      lassign $channel channel_x pin_y pair
-      set net [branch_buffer sram_clock_bottom_$channel_index $channel_x [expr {$sram_bottom + $row_height}] $side_net]
-      set net [branch_buffer sram_clock_top_$channel_index $channel_x [expr {$pin_y - $row_height}] $net \
-        BUFx16f_ASAP7_75t_L]
-      foreach sram $pair {
-        [$sram findITerm clk] connect $net
+    set foot_input [$foot findITerm A]
+    lassign [$foot getLocation] foot_x foot_y
+
+    estimate_parasitics -placement
+    set arrivals [clock_arrivals]
+    set flop_max [dict get $arrivals SS flop_max]
+    # The nearest nets, and the earliest ones wherever they are, since the far channels need the root.
+    set candidates {}
+    foreach source [tap_sources [expr {[dict get $arrivals FF flop_mean] - $sram_lead_ff}]] {
+      lassign $source x y net arrival
+      lappend candidates [list [expr {(abs($x - $foot_x) + abs($y - $foot_y)) / double($dbu)}] $net $arrival]
+    }
+    set nets [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 19] {lindex $candidate 1}]
+    foreach candidate [lrange [lsort -real -index 2 $candidates] 0 5] {
+      if {[lindex $candidate 1] ni $nets} {
+        lappend nets [lindex $candidate 1]
       }
-      incr channel_index
     }
+
+    set best_cost 1e9
+    set best_net {}
+    foreach net $nets {
+      $foot_input connect $net
+      estimate_parasitics -placement
+      set trial [clock_arrivals]
+      set sram_arrival [tcl::mathfunc::max {*}[lmap name $pin_names {get_property [get_pins $name] arrival_min_rise}]]
+      set cost [expr {abs($sram_arrival - ([dict get $trial FF flop_mean] - $sram_lead_ff)) +
+        2.0 * max(0.0, [dict get $trial SS flop_max] - $flop_max)}]
+      $foot_input disconnect
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_net $net
+      }
+    }
+    if {$best_net eq {}} {
+      error "SRAM tap $channel_index: no clock net early enough"
+    }
+    $foot_input connect $best_net
+    puts "channel $channel_index: [join $pin_names { and }] hung on [$best_net getName], cost [format %.1f $best_cost] ps"
+    incr channel_index
   }
   estimate_parasitics -placement
 }
@@ -111,7 +151,7 @@ if {$sram_branch} {
 # delay they add to the flops counts against them twice.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_index 0
-if {!$sram_branch} {
+if {!$channel_taps} {
   foreach sram $srams {
     set arrivals [clock_arrivals]
     set flop_max [dict get $arrivals SS flop_max]
@@ -177,6 +217,9 @@ if {$level ne "pse_engine" && [file exists $match_file]} {
   set channel [open $match_file]
   set match_mean [string trim [read $channel]]
   close $channel
+  if {[info exists insertion_offset]} {
+    set match_mean [expr {$match_mean + $insertion_offset}]
+  }
   set root_net [[$block findBTerm clk] getNet]
   set root_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -201,37 +244,6 @@ if {$level ne "pse_engine" && [file exists $match_file]} {
   puts "clock root: $root_index buffers added to meet the engine's mean of $match_mean ps"
 }
 
-# SRAM BRANCH DELAY
-# The branch leaves the clk pin ahead of the root chain, which only the register tree needs, and buffers go in
-# ahead of its center until the latest SRAM pin leads the flop mean by no more than the target at SS.
-proc sram_branch_lead {} {
-  set arrivals [clock_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals SS sram]]]
-  return [expr {[dict get $arrivals SS flop_mean] - $latest}]
-}
-
-if {$sram_branch} {
-  set head_input [[$block findInst sram_clock_head] findITerm A]
-  $head_input disconnect
-  $head_input connect [$clock_port getNet]
-  estimate_parasitics -placement
-  set pad_index 0
-  set step 25.0
-  set lead [sram_branch_lead]
-  while {$lead - $sram_lead > $step / 2 && $pad_index < 16} {
-    set center_input [$branch_center findITerm A]
-    set feed [$center_input getNet]
-    $center_input disconnect
-    $center_input connect [branch_buffer sram_clock_pad_$pad_index [$port_box xMin] \
-      [expr {[$port_box yMax] + 4 * $row_height}] $feed BUFx4_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set previous $lead
-    set lead [sram_branch_lead]
-    set step [expr {max(5.0, $previous - $lead)}]
-    incr pad_index
-  }
-  puts [format "SRAM branch: %d pad buffers, latest SRAM %.1f ps ahead of the flop mean at SS" $pad_index $lead]
-}
 global_connect
 estimate_parasitics -placement
 clock_arrivals

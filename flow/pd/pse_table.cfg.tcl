@@ -54,11 +54,26 @@ set max_routing_layer M5
 set min_routing_layer M2
 
 # CLOCK TREE
-# The table clocks its SRAMs from taps on the register tree, which lead the flops by -10.1 to 36.4 ps at FF once
-# routed (run final-table). A branch of their own, set with sram_clock_branch 1 and sram_lead 115, led them by
-# 51.3 to 51.8 ps at FF at the tree stage, but by -4.2 to 34.7 ps on the extracted route, and its ECO round left
-# hold at -7.0 ps at FF (run eco-table-4), so the taps stay.
-set sram_clock_branch 0
+# Each pin channel clocks its two SRAMs from a tap at its head, fed from its foot, aimed at 65 ps ahead of the
+# flop mean at FF, which leaves 20 ps over the 45 ps lead for the routed climb.
+set sram_taps channel
+set sram_head_buffer BUFx16f_ASAP7_75t_L
+set sram_foot_buffer BUFx12_ASAP7_75t_L
+set sram_lead_ff 65
+# The engine's mean flop arrival fell from 359.8 ps at its tree stage to 344.0 ps on its extracted route (run
+# eco-engine-6), and the table's rose from 355.4 to 374.8 ps (run clean-build-3), so the table aims 35 ps below
+# the engine's tree-stage figure. With the channel taps the table's own mean fell instead, and it averages 324.3
+# ps on its extracted route (run table-channel-2).
+set insertion_offset -35
+
+# ECO
+# The round sizes cells and adds hold cells only, as the engine's does. The full round put hold cells on the
+# input paths behind its own repair buffers and left setup at -238.1 ps and hold at -8.6 ps at FF (run
+# table-channel-1); sized only, the same route read -120.1 ps and +8.7 ps (run table-channel-2).
+set eco_sizing_only 1
+set eco_route_end_iter 20
+set eco_padding 1
+set eco_reroute_marked 0
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
