@@ -264,9 +264,10 @@ Placement rules:
 Clock tree
 ----------
 
-A scripted H-tree runs on M6 and M7, with twice the default width and
-spacing, from the ``clk`` pin at the centre of the south edge to one tap at
-each of the five partition clock pins. All branches are matched to the
+A scripted H-tree runs on M6 and M7, with a wide non-default rule (0.16
+um wide, 0.072 um spacing), from the ``clk`` pin at the centre of the south
+edge to one tap at each of the five partition clock pins. The root net,
+which joins the buffers beside the pin, keeps the default rule. All branches are matched to the
 longest, which goes to E2 and is about 290 um with the clock pins at the
 middle of the partitions' south edges (planned). The branches to
 E2 and E3 keep west of the notch.

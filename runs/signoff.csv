@@ -17,31 +17,31 @@ pse_engine,wire_length_um,308654
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256
-pse_table,cell_area_um2,2340.6
+pse_table,cell_area_um2,2294.86
 pse_table,core_area_um2,33382.4
 pse_table,die_area_um2,34182.1
 pse_table,excepted_endpoints,0
 pse_table,exceptions,1
-pse_table,hold_slack_ns,0.007469
+pse_table,hold_slack_ns,0.008686
 pse_table,period_ns,1
-pse_table,power_mw,35.8773
-pse_table,setup_slack_ns,-0.11037
+pse_table,power_mw,35.8709
+pse_table,setup_slack_ns,-0.122149
 pse_table,synth_cells,11050
 pse_table,timed_endpoints,14462
-pse_table,wire_length_um,520477
+pse_table,wire_length_um,518049
 pse_tile,bench_cycles,53868
 pse_tile,bench_cycles_per_packet,64
 pse_tile,bench_ingress_gbps,256
-pse_tile,cell_area_um2,2271.74
+pse_tile,cell_area_um2,2271.56
 pse_tile,core_area_um2,143557
 pse_tile,die_area_um2,146877
 pse_tile,excepted_endpoints,56
 pse_tile,exceptions,4
-pse_tile,hold_slack_ns,0.009382
+pse_tile,hold_slack_ns,0.009574
 pse_tile,max_delays_ns,0.5
 pse_tile,period_ns,1
-pse_tile,power_mw,94.9743
-pse_tile,setup_slack_ns,-0.068162
+pse_tile,power_mw,94.9425
+pse_tile,setup_slack_ns,-0.010401
 pse_tile,synth_cells,6470
 pse_tile,timed_endpoints,15824
-pse_tile,wire_length_um,482994
+pse_tile,wire_length_um,483471

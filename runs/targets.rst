@@ -383,6 +383,26 @@ latest flop moved from 619.8 to 657.2 ps at SS; the flop skew at SS is
 unchanged (158.6 and 158.8 ps). Flat hold passes at both corners
 (+1.7 ps at FF).
 
+Routed tile after the clock rework
+----------------------------------
+
+``make check-targets-tile`` on the top of run tile-eco-7, with the flat
+summaries of run flat-final-6 (run check-targets-tile-6; "H-tree layers,
+SRAM channel taps and insertion match")::
+
+    PASS pse_tile tap_arrival SS: spread 7.3 ps (u_engine0 233.0, u_engine1 226.1, u_engine2 232.3, u_engine3 231.2, u_table 233.3 ps), limit 20 ps
+    PASS pse_tile tap_arrival FF: spread 17.8 ps (u_engine0 133.1, u_engine1 138.4, u_engine2 150.9, u_engine3 150.0, u_table 140.7 ps), limit 20 ps
+    FAIL pse_tile insertion_delay SS: 621.9 ps latest of 19327 flops, limit 600 ps
+    FAIL pse_tile flop_skew SS: 136.4 ps (485.6 to 621.9 ps), limit 100 ps
+    FAIL pse_tile flop_skew FF: 123.2 ps (283.3 to 406.5 ps), limit 100 ps
+    FAIL pse_tile hold_buffers: 10.45% of cell area (2326 buffers, 237.4 of 2271.6 um2, such as hold3879), limit under 10%
+    PASS pse_tile hold_buffers_whole: 8.70% of cell area (16817 buffers, 1710.1 of 19663.2 um2, such as hold3879), limit under 10%
+
+The trim now weighs both corners, and the taps pass at both. E2 and E3
+still come last at FF, by about 10 to 18 ps. The latest flop is 35.3 ps
+earlier than after the closure pass, but the earliest moved less, so the
+skew fell only to 136.4 ps at SS, and it rose to 123.2 ps at FF.
+
 Open points
 -----------
 

@@ -17,16 +17,17 @@ north-east corner for the cluster's cache slice.
 The design is **not signed off**. Every level is routed to GDS and has a
 whole sign-off run on record, and the RTL is frozen ("RTL freeze"). `make
 signoff` has run end to end from a clean checkout (run clean-build-3,
-"Partitions from a clean checkout"). Since then (run record "Hold, clock
-tree and grid closure") the engine is finished from a sizing-only ECO round
-that meets its setup and hold and buffers its output ports, which also ends
-the top's LVS shorts; the H-tree splits at E2 and E3 and its taps are
-trimmed on the global and on the extracted route; and the top's grid reaches
-the first row over each partition. The table's SRAM clocks still lead by
-less than 45 ps: a branch of their own did not keep its lead once routed.
-Every level ends SIGNOFF OPEN, every miss on the open list (runs
-signoff-engine-10, signoff-table-6, signoff-tile-10). The table below gives
-each target against the latest measured figure.
+"Partitions from a clean checkout"). Since then the engine is finished from
+a sizing-only ECO round ("Hold, clock tree and grid closure"), and the
+clock structure was reworked ("H-tree layers, SRAM channel taps and
+insertion match"): the H-tree is routed on its own on M6 and M7, its taps
+are trimmed at both corners and meet 20 ps at SS and FF, and the table
+clocks its SRAMs from taps at each pin channel and is matched more closely
+to the engine's insertion delay. Two of the table's four SRAM pairs still
+lead by less than 45 ps. Every level ends SIGNOFF OPEN, every miss on
+the open list (runs signoff-engine-10,
+signoff-table-9, signoff-tile-12). The table below gives each target
+against the latest measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -35,25 +36,25 @@ each target against the latest measured figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
-| core clock, routed at SS | 1.0 GHz | engine +9.7 ps; table -110.4 ps on one input; top -26.7 ps on one input and -68.2 ps on three scan outputs; flat timing -78.3 ps on scan_out[53] | runs signoff-engine-10, signoff-table-4, signoff-tile-9, flat-final-5 |
-| hold at SS and FF | met | engine +10.0 ps at FF; table +7.5 ps; top +9.4 ps after its ECO round; flat timing +1.7 ps at FF | same runs |
+| core clock, routed at SS | 1.0 GHz | engine +9.7 ps; table -122.2 ps on its req_group inputs; top -10.4 ps on one input; flat timing -1.3 ps from the top into E2 | runs signoff-engine-10, signoff-table-9, signoff-tile-12, flat-final-6 |
+| hold at SS and FF | met | engine +10.0 ps at FF; table +8.7 ps; top +9.6 ps after its ECO round; flat timing +8.7 ps at FF | same runs, tile-eco-7 |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | "Trial synthesis" |
-| utilization per partition | 53% | engine 55.99% routed (open row), table 41.01% (planned 39.8%, open row) | check-targets-engine-4, check-targets-engine-3 (table) on the final databases |
+| utilization per partition | 53% | engine 55.99% routed (open row), table 40.87% (planned 39.8%, open row) | check-targets-engine-4, check-targets-table-1 on the final databases |
 | plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-4 |
-| SLVT share | at most 25% of cells | engine 5.58%, table 10.87%, top 8.75% routed | check-targets-engine-4, check-targets-tile-5 |
-| hold buffers | under 10% of cell area | engine 9.17%, table 4.73%, top 10.43% routed (open); 8.79% over the whole tile | check-targets-engine-4, tile-eco-5, check-targets-tile-5 |
-| SRAM clock lead at FF | at least 45 ps | engine 56.4 and 59.7 ps on its extracted route; table -10.1 to 36.4 ps (open row; a branch of their own read -4.2 to 34.7 ps routed and was dropped) | eco-engine-6, final-table, eco-table-4 |
-| partition insertion delay | table matched to engine | flops 344.0 ps in the engine and 374.8 ps in the table at SS, mean on their extracted routes (open) | eco-engine-6, clean-build-3 |
-| H-tree tap arrivals | within 20 ps | 15.3 ps at SS and 32.9 ps at FF on the routed top, E2 and E3 latest at FF (open at FF) | check-targets-tile-5, tile-eco-5 |
-| insertion delay, flop skew | 600 ps, 100 ps | latest flop 657.2 ps at SS, skew 158.8 ps at SS and 102.9 ps at FF (open) | check-targets-tile-5 ("Own targets and flat timing") |
+| SLVT share | at most 25% of cells | engine 5.58%, table 9.14%, top 8.49% routed | check-targets-engine-4, check-targets-table-1, check-targets-tile-6 |
+| hold buffers | under 10% of cell area | engine 9.17%, table 3.85%, top 10.45% routed (open); 8.70% over the whole tile | check-targets-engine-4, check-targets-table-1, check-targets-tile-6 |
+| SRAM clock lead at FF | at least 45 ps | engine 56.4 and 59.7 ps on its extracted route; table 50.8 to 60.9 ps in banks 2 and 3, 35.1 to 37.0 ps in bank 1 and 9.4 to 9.8 ps in bank 0 (open row) | eco-engine-6, table-channel-2 |
+| partition insertion delay | table matched to engine | flops 344.0 ps in the engine and 324.3 ps in the table at SS, mean on their extracted routes (open) | eco-engine-6, table-channel-2 |
+| H-tree tap arrivals | within 20 ps | 7.3 ps at SS and 17.8 ps at FF on the routed top; 445.8 of 673.1 um of the H-tree routed on M6 and M7 | check-targets-tile-6, tile-eco-7 |
+| insertion delay, flop skew | 600 ps, 100 ps | latest flop 621.9 ps at SS, skew 136.4 ps at SS and 123.2 ps at FF (open) | check-targets-tile-6 ("H-tree layers, SRAM channel taps and insertion match") |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | "Scan chain stitching" |
-| global route overflow | none | engine 0, table 0, top 0 | clean-build-3, tile-route-14 |
-| detailed route markers | none | engine 2 at an SRAM's pins (open), table 0, top 0 after its route and its ECO round | eco-engine-6, eco-table-2, tile-route-14, tile-eco-5 |
-| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.31%; table 6.95% at an SRAM clock buffer; top 8.41% on VDD and 6.56% on VSS at the table's supply pins (open); the first row over the table, 39.98% before, is now fed by the straps | signoff-engine-10, signoff-table-4, signoff-tile-9 |
+| global route overflow | none | engine 0, table 0, top 0 | clean-build-3, table-channel-2, tile-route-16 |
+| detailed route markers | none | engine 2 at an SRAM's pins (open), table 1 at an SRAM's pins (open), top 0 after its ECO round | eco-engine-6, table-channel-2, tile-eco-7 |
+| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.31%; table 5.70% at an SRAM clock buffer; top 8.41% on VDD and 6.56% on VSS at the table's supply pins (open) | signoff-engine-10, signoff-table-9, signoff-tile-12 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| sign-off | SIGNOFF PASS at every level | engine OPEN with 24 checks passing, table OPEN with 22, top OPEN with 21 | signoff-engine-10, signoff-table-5, signoff-tile-10 |
+| sign-off | SIGNOFF PASS at every level | engine OPEN with 24 checks passing, table OPEN with 20, top OPEN with 20 | signoff-engine-10, signoff-table-9, signoff-tile-12 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
@@ -77,22 +78,22 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
 
 - the top's static IR drop, 8.41% on VDD at the table's supply pins, where
   the partitions draw 89.5 mW of the tile's 95.0 mW through the top's grid;
-- the table's SRAM clock lead (-10.1 to 36.4 ps at FF against 45 ps): a
-  branch of their own led by 51 ps at its tree stage but not once routed
-  ("Hold, clock tree and grid closure"); and the table's insertion delay, 31 ps later than the
-  engine's at SS;
-- the clock at the top: the latest flop and the flop skew across the tile,
-  the taps at FF, and the collector's clock gates for E2 and E3 in the
-  channel between the table and E0; the H-tree routes mostly on M4 and M5,
-  where the plan puts it on M6 and M7;
+- the table's SRAM clock lead in banks 0 and 1 (9.4 and 35.1 ps at FF
+  against 45 ps), whose pin channels stand too far from the table's clock
+  pin, and the table's insertion delay, 19.7 ps earlier than the engine's
+  at SS;
+- the clock at the top: the latest flop (621.9 ps) and the flop skew across
+  the tile, the skew of four AXI4-Lite port registers, the clock-pin slew at
+  TT, and the H-tree's root net and one leg, which the repair after the
+  global route takes back to M4 and M5;
 - slew: the engine's placement buffers with about 20 sinks, the table's
-  and the top's long repeater nets, all above the global route's estimate
-  once routed, and no ECO round repairs slew;
-- the table's scan outputs in func mode (-68.2 ps at the top), one input of
-  the top, the table's setup and IR drop at its channel tops, M4 spacing at
-  the table's SRAM edges, and the engine's two router markers at its SRAM
-  pins and its utilization;
-- the top's hold-cell share (10.43%) and mutant score (25 of 30, against
+  nets (its ECO round now only sizes) and the top's long repeater nets, and
+  no ECO round repairs slew;
+- the table's req_group inputs (-122.2 ps), one input of the top, M4
+  spacing at the table's SRAM edges, the router markers at the engine's and
+  the table's SRAM pins, one M7 spacing marker on the H-tree, and the
+  engine's utilization;
+- the top's hold-cell share (10.45%) and mutant score (25 of 30, against
   26).
 
 `runs/runs.csv` lists every run, and the records in `runs/` explain the
