@@ -32,7 +32,7 @@ run tile-route-14).
   are replaced by those of the first session: in memory from the written
   segments, and in the database as guides built from the same segments, so
   that the detailed router and the later stages follow them.
-- In that first form (run tile-groute-htree-2) the root net, which joins ten
+- In that first form (run tile-groute-htree-2) the root net, which joins nine
   buffers within 10 um of the clk pin, found no room for the wide rule there
   and went to M4 and M5 whole (101.5 um on M5, 19.4 um on M4). On the
   default rule it stays on M6 and M7, so the root net alone keeps the
@@ -90,13 +90,13 @@ the foot's input joins the tree net (or the clk net itself) that brings the
 pins closest to 65 ps ahead of the flop mean at FF. The twenty nearest nets
 and the six earliest are tried.
 
-The channels stand at x = 26, 78, 129 and 181 um, and the clk pin at 135
-um on the south edge. The two east channels reach the lead from the tree's
-root net. The west channel is about 250 um of wire from the clk pin, and on
-the root net or on a repeated branch from it its pins arrive about 135 to
-150 ps after the clock edge at FF, while the flops, matched to the engine,
-average about 166 ps. It takes a leaf net of the tree and stays short of
-the lead.
+The channels stand at x = 26, 78, 129 and 181 um, and the clk pin at about
+135 um on the south edge. The two east channels reach the lead from the
+tree's root net. The west channel is about 250 um of wire from the clk pin.
+Of the nets tried for it, the clk net and the root net among them, the best
+is a leaf net that brings its pins to 150.7 ps at FF at the tree stage,
+while the flops, matched to the engine, average 165.9 ps. A repeated branch
+of its own, estimated by hand at about 135 ps, was not built.
 
 The table also matches the engine's insertion delay better. Its root chain
 aims 35 ps below the engine's tree-stage mean, because the engine's mean
@@ -158,8 +158,8 @@ The scan shift simulation passes through every chain of the new table and
 of the top on their final netlists (run scan-final-6).
 
 The table's scan outputs, which missed their output budget by 68.2 ps at
-the top, now meet it, since the taps and the table's own tree both arrive
-earlier. The sign-off of this top (run signoff-tile-11) was stopped by the
+the top, now meet it, with the taps and the table's own tree both earlier
+than before. The sign-off of this top (run signoff-tile-11) was stopped by the
 kernel's out-of-memory killer in its DRC, with the table's sign-off and
 flat timing running beside it, and was run again alone with ``--record``
 (run signoff-tile-12), which ends SIGNOFF OPEN with 20 checks passing. It
@@ -189,8 +189,8 @@ What this pass leaves open
   floorplan and the top's tree.
 - The insertion delays, 19.7 ps apart with the table early.
 - The latest flop (621.9 ps) and the flop skew (136.4 ps at SS and 123.2
-  ps at FF), which now come from the top's own leaf trees and the spread
-  inside the partitions rather than from the taps.
+  ps at FF). The taps now meet their target, so the rest comes from the
+  trees below them; which flops set the two ends was not looked into.
 - The table's setup on its req_group inputs (-122.2 ps), its slew (333
   pins at SS, since its ECO round now only sizes), and its one route-stage
   marker at an SRAM pin.

@@ -351,7 +351,7 @@ proc htree_net_names {} {
   return $names
 }
 
-# The root net keeps the default rule. It joins ten buffers within 10 um of
+# The root net keeps the default rule. It joins nine buffers within 10 um of
 # the clk pin, and on the wide rule the router found no room for it there on
 # M6 and M7 and took all of it to M4 and M5 (run tile-groute-htree-2).
 proc htree_wide_rule {} {
