@@ -328,11 +328,15 @@ Power grid
 ----------
 
 The tile has VDD and VSS only. Each partition has M1 and M2 followpins, an
-M3 and M5 mesh, and its supply pins on M5. The top has M6 and M7 straps,
-sized to leave the H-tree and the routes over the partitions their tracks,
-and an M8 and M9 mesh. We assume that the processor feeds each rail on the
-tile's M9 straps at points 40 um apart in both directions, about 56 points
-per rail over the L, and these points are the sources of the IR analysis.
+M3 and M5 mesh, and its supply pins on M5. In the table, M4 straps cross
+each pin channel in the gaps between the SRAMs' pin groups, and join the
+channel's M3 straps to the M5 straps on either side, since the channels'
+rows are too narrow for an M5 pair to cross each of them. The top has M6
+and M7 straps, sized to leave the H-tree and the routes over the
+partitions their tracks, and an M8 and M9 mesh. We assume that the
+processor feeds each rail on the tile's M9 straps at points 40 um apart in
+both directions, about 56 points per rail over the L, and these points are
+the sources of the IR analysis.
 
 The static drops of the two levels add, so the 2.5% per rail is shared
 between them:

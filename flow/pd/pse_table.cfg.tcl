@@ -52,6 +52,8 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m3_strap {width 0.09 spacing 0.09 pitch 11.712 offset 4.104}
 set m5_strap {width 0.12 spacing 0.072 pitch 5.856 offset 1.176}
+# M4 straps across the pin channels, at least 0.6 um from the nearest SRAM pin (see the grid script).
+set channel_straps {width 0.216 clearance 0.6}
 
 # PLACEMENT
 set place_density 0.35
@@ -68,10 +70,10 @@ set sram_port_buffer BUFx16f_ASAP7_75t_L
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_lead_ff 65
 # The engine's mean flop arrival fell from 359.8 ps at its tree stage to 344.0 ps on its extracted route (run
-# eco-engine-6). The table's fell from 330.1 to 324.3 ps with the channel taps (run table-channel-2), where with
-# its earlier taps it had risen from 355.4 to 374.8 ps (run clean-build-3). It aims 10 ps below the engine's
-# tree-stage figure, 15.8 ps less the 5.8 ps that it fell itself.
-set insertion_offset -10
+# eco-engine-6). With the north taps the table's rose 20.6 ps from its tree stage to its route (table-eco-vt-2,
+# 376.4 ps against the engine's 344.0 ps), so it aims 36 ps below the engine's tree-stage figure: 359.8 - 36 + 20.6
+# is 344.4 ps.
+set insertion_offset -36
 
 # ECO
 # The round sizes cells and adds hold cells only, as the engine's does. The full round put hold cells on the
