@@ -60,10 +60,11 @@ proc buffer_outputs {buffer_cell} {
   puts "port buffers inserted: $count"
 }
 
-# Every input whose net reaches logic alone, with no buffer, inverter, delay cell, register or clock gate among its
-# loads, gets a buffer of its own beside the port, which then drives the net's loads. After the repairs, eight
-# req_group inputs of the table drove one AO21 each (sign-off's port_buffers row, run signoff-table-8). Clock
-# inputs are left to the clock tree.
+# Every input whose net reaches logic, any load other than a buffer, inverter, delay cell, register or clock gate,
+# gets a buffer of its own beside the port, which then drives all of the net's loads. After the repairs, eight
+# req_group inputs of the table drove one AO21 each (sign-off's port_buffers row, run signoff-table-8). An input
+# that also drove two buffers was skipped, and req_valid[3] then met a NOR2 directly (run signoff-table-13).
+# Clock inputs are left to the clock tree.
 proc buffer_inputs {buffer_cell} {
   global block
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -77,13 +78,13 @@ proc buffer_inputs {buffer_cell} {
     if {[llength $loads] == 0} {
       continue
     }
-    set buffered 0
+    set logic 0
     foreach iterm $loads {
-      if {[regexp {^(BUF|INV|HB|DFF|SDF|ASYNC_DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 1
+      if {![regexp {^(BUF|INV|HB|DFF|SDF|ASYNC_DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
       }
     }
-    if {$buffered} {
+    if {!$logic} {
       continue
     }
     set index [incr count]
