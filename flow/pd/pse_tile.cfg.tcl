@@ -78,6 +78,16 @@ set repair_dont_use {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_L
 # cells' own limit on every pin of the top. Without it the long nets from the
 # scan ports to the engines kept a slew of 1.7 ns.
 set max_slew 320
+# The repairs after the tree and at global route aim this many percent under
+# the slew limit. The routed slew of the long nets between the top's
+# repeaters ran 1.1 to 2.6 times the global route's estimate, with detours
+# of a third and more capacitance a micron ("Top routing, fifth pass"), and
+# 32 to 108 pins were over the limit at SS once routed (runs signoff-tile-11
+# and signoff-tile-14). The placement's repairs keep the plain limit: with
+# the margin there they added 4,418 buffers instead of 3,055, and the global
+# route had not removed its overflow after 26 extra passes (run
+# tile-slew-1).
+set repair_slew_margin 30
 set corner SS
 
 # CLOCK TREE

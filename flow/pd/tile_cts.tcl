@@ -183,7 +183,7 @@ read_sdc $sdc_file
 set_false_path -from [get_ports scan_en]
 skip_unbuilt_partitions
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 join_fences
 detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement

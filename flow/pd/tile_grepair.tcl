@@ -49,7 +49,7 @@ set repair_rounds 2
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
-    repair_design
+    repair_design -slew_margin $repair_slew_margin
   }
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -max_passes 10
   # The delay cells that the platform bars are freed for hold repair alone.
