@@ -79,10 +79,16 @@ $(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb flow/pd/tile_eco.tcl flow/p
 	$(TILE_TCL) flow/pd/tile_eco.tcl $(TILE_CHECK)
 	grep -E '^tile eco|DRT-0199' $(TILE_LOG) | tail -n 8
 
-# The top is finished from its ECO round. With the mirrored engines' pins on
-# the top's tracks, the round routed its changed nets to the route stage's
-# own two markers and fixed hold (run tile-eco-2).
-$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/5_2_eco.odb flow/pd/tile_finish.tcl
+# The nets of the markers that the ECO round leaves are routed again alone.
+$(TILE_BUILD)/5_3_markers.odb: $(TILE_BUILD)/5_2_eco.odb flow/pd/tile_markers.tcl $(TILE_COMMON)
+	$(TILE_TCL) flow/pd/tile_markers.tcl $(TILE_CHECK)
+	grep '^tile markers' $(TILE_LOG)
+
+# The top is finished from its ECO round, after the markers' nets are routed
+# again. With the mirrored engines' pins on the top's tracks, the round routed
+# its changed nets to the route stage's own two markers and fixed hold (run
+# tile-eco-2).
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/5_3_markers.odb flow/pd/tile_finish.tcl
 	$(TILE_TCL) flow/pd/tile_finish.tcl $(TILE_CHECK)
 	head -n 4 $(TILE_BUILD)/6_final.rpt
 

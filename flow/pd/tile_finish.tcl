@@ -3,8 +3,9 @@ source flow/pd/pse_tile.cfg.tcl
 source flow/pd/tile_common.tcl
 set_thread_count $::env(THREADS)
 
-# The database of the ECO round, or another one named by TILE_FINISH_DB.
-set finish_db $build_dir/5_2_eco.odb
+# The database of the ECO round with its markers' nets routed again, or
+# another one named by TILE_FINISH_DB.
+set finish_db $build_dir/5_3_markers.odb
 if {[info exists ::env(TILE_FINISH_DB)]} {
   set finish_db $::env(TILE_FINISH_DB)
 }
