@@ -43,14 +43,17 @@ width = srams[0].getMaster().getWidth()
 height = srams[0].getMaster().getHeight()
 
 # ENGINE
-# Two SRAMs on the east edge, the first flush with the north-east corner and the second directly below it.
+# Two SRAMs on the east edge, the first flush with the north-east corner and the second one M4 pitch below it.
+# Stacked with no gap, the upper SRAM's lowest pin, rd_out[0], stood 48 nm above the lower one's M4 obstruction,
+# against the 72 nm that the technology LEF asks beside a wide shape, so that any wire on that pin broke the rule
+# (run signoff-engine-9). With the gap it stands 96 nm off.
 if layout == "east_stack":
     if len(srams) != 2:
         raise SystemExit(f"expected 2 SRAMs, found {len(srams)}")
     x = core.xMax() - width
     top = (core.yMax() - height) // m4_pitch * m4_pitch
     place(srams[0], x, top, "R0")
-    place(srams[1], x, top - height, "R0")
+    place(srams[1], x, top - height - m4_pitch, "R0")
 
 # TABLE
 # The two SRAMs of a bank share their address nets, which pairs them without relying on instance names.

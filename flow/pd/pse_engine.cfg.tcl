@@ -51,6 +51,9 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.856 offset 1.176}
 set place_density 0.45
 set max_routing_layer M5
 set min_routing_layer M2
+# The repair at global route aims 30% under the slew limit. The route stage left 74 pins over it on the global
+# route, which the extracted route raised to 238 (runs slew-engine-probe-1 and signoff-engine-9).
+set route_slew_margin 30
 
 # ECO
 # The two SRAMs were stacked with no gap, which leaves the upper one's rd_out[0] pin 48 nm from the lower one's M4

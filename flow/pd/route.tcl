@@ -46,11 +46,16 @@ global_route -start_incremental
 if {[info exists route_dont_use]} {
   set_dont_use $route_dont_use
 }
+# A level with route_slew_margin set repairs slew that far under the limit, since the extracted route reads the
+# slew of a placement buffer's net up to 1.3 times its global-route estimate (run slew-engine-probe-1).
+if {![info exists route_slew_margin]} {
+  set route_slew_margin 0
+}
 set before [cell_masters]
-repair_design
+repair_design -slew_margin $route_slew_margin
 legalize_repair $before
 set before [cell_masters]
-repair_design
+repair_design -slew_margin $route_slew_margin
 legalize_repair $before
 set before [cell_masters]
 repair_timing -setup -repair_tns 100 -setup_margin 5
