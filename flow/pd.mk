@@ -149,7 +149,7 @@ $(PD_LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.
 # ECO
 # Repair on the parasitics extracted from the routed database, then the router again on the nets that changed.
 $(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): LEVEL = $*
-$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/pd/eco.tcl flow/pd/port_buffers.tcl flow/pd/%.cfg.tcl \
+$(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/pd/eco.tcl flow/pd/port_buffers.tcl flow/pd/driver_sizing.tcl flow/pd/%.cfg.tcl \
   flow/sdc/%.sdc $(PD_BACKEND)
 	$(PD_TCL) flow/pd/eco.tcl $(PD_CHECK)
 	grep '^eco ' $(PD_LOG)

@@ -4,13 +4,15 @@ set ::clock_tree_built 1
 set ::scan_enable_free 1
 source flow/pd/corners.tcl
 source flow/pd/port_buffers.tcl
+source flow/pd/driver_sizing.tcl
 set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach {name value} {eco_rounds 1 eco_setup_margin 10 eco_hold_margin 10 eco_buffer_cell BUFx2_ASAP7_75t_L
   eco_macro_moves {} eco_reroute_pins {} eco_sizing_only 0 eco_route_end_iter 64 eco_padding 0
-  eco_reroute_marked 1 eco_setup_options {}} {
+  eco_reroute_marked 1 eco_setup_options {} eco_port_sizing 0 eco_slew_sizing 0 eco_slew_limit 320 eco_slew_margin 10
+  eco_sizing_growth 4 eco_max_move 10} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -260,6 +262,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$eco_sizing_only} {
     buffer_inputs $eco_buffer_cell
     buffer_outputs $eco_buffer_cell
+    # With eco_port_sizing and eco_slew_sizing set, the drivers of outputs under the setup margin and of nets over
+    # the slew limit less eco_slew_margin percent (the libraries' 320 ps, which sign-off applies) grow, since the
+    # round buffers no long wire.
+    if {$eco_port_sizing} {
+      size_port_drivers $eco_setup_margin $eco_sizing_growth
+    }
+    if {$eco_slew_sizing} {
+      size_slew_drivers $eco_slew_limit $eco_slew_margin $eco_sizing_growth 4
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
       -skip_gate_cloning -skip_buffer_removal {*}$eco_setup_options
   } else {
@@ -288,6 +299,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set padded [get_cells -quiet [dict keys $changed]]
   set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
   detailed_placement -max_displacement {100 100}
+  # A resized cell that legalization took more than eco_max_move um away gets its old cell and site back, since
+  # the wires that follow such a move cost more than the size gains: larger cells in the table's pin channels
+  # went up to 48 um away and setup fell from -84.7 to -159.3 ps (run table-north-3).
+  set reverted 0
+  foreach inst [changed_cells $cells] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      continue
+    }
+    lassign [dict get $cells $name] master location
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {[[$inst getMaster] getName] ne $master && abs($x1 - $x0) + abs($y1 - $y0) > $eco_max_move * $dbu} {
+      replace_cell $name $master
+      $inst setLocation $x0 $y0
+      incr reverted
+    }
+  }
+  puts "resized cells moved back to their old cell and site: $reverted"
+  if {$reverted > 0} {
+    detailed_placement -max_displacement {100 100}
+  }
   set_placement_padding -instances $padded -left 0 -right 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

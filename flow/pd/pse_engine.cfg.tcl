@@ -71,6 +71,13 @@ set eco_padding 1
 # The route stage's markers at the SRAM pins keep their wires: routed again, g_buffer[1]'s read_data[46] went from
 # one marker to three and a short with read_data[238] (run eco-engine-5).
 set eco_reroute_marked 0
+# Since the round buffers no long wire, it grows the drivers of outputs under the setup margin and of nets over
+# 90% of the slew limit, each to at most four times its area, and gives back any that legalization took more than
+# 10 um away. The table's E3 returns were driven by placement buffers over some 50 fF of wire (rsp_data[887]:
+# BUFx2, -96.6 ps), and both levels' slew misses were placement buffers' nets (runs signoff-table-14 and
+# signoff-engine-10).
+set eco_port_sizing 1
+set eco_slew_sizing 1
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_buffer_cell BUFx2_ASAP7_75t_L

@@ -88,6 +88,13 @@ set eco_setup_options {-sequence vt_swap -skip_last_gasp}
 set eco_route_end_iter 20
 set eco_padding 1
 set eco_reroute_marked 0
+# Since the round buffers no long wire, it grows the drivers of outputs under the setup margin and of nets over
+# 90% of the slew limit, each to at most four times its area, and gives back any that legalization took more than
+# 10 um away. The table's E3 returns were driven by placement buffers over some 50 fF of wire (rsp_data[887]:
+# BUFx2, -96.6 ps), and both levels' slew misses were placement buffers' nets (runs signoff-table-14 and
+# signoff-engine-10).
+set eco_port_sizing 1
+set eco_slew_sizing 1
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
