@@ -43,7 +43,7 @@ signoff-pse_engine signoff-pse_table signoff-pse_tile: signoff-%: backend-all
 
 # The project's own checks, one target each, so that with make -k a failing one does not keep the rest from their run.
 OWN_CHECKS = own-scan own-flat-timing own-targets-engine own-targets-table own-targets-tile \
-  own-floorplan-engine own-floorplan-table own-floorplan-tile
+  own-floorplan-engine own-floorplan-table own-floorplan-tile own-ir-tile
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 own-scan: backend-all
@@ -52,6 +52,10 @@ own-flat-timing: backend-all
 	$(MAKE) flat-timing
 own-targets-engine own-targets-table own-targets-tile: own-targets-%: backend-all
 	$(MAKE) check-targets-$*
+# The top's IR check reads the power of every level's sign-off run.
+own-ir-tile: signoff-levels
+	$(MAKE) check-ir-tile
+
 own-floorplan-engine: backend-all
 	openroad -python scripts/check_floorplan.py pse_engine --odb build/pse_engine/3_scan.odb
 own-floorplan-table: backend-all

@@ -20,6 +20,22 @@ check-targets-tile:
 	mkdir -p $(TARGETS_BUILD)
 	$(TARGETS_CHECK) tile --stage $(TARGETS_STAGE)
 
+# TOP IR
+# The top's static drop with each partition's power spread over its area,
+# at the power of each level's sign-off run, which must have run first. The
+# bad case feeds each rail at one point and must fail.
+IR_CHECK = python3 scripts/check_ir_tile.py --db $(BUILD)/pse_tile/6_final.odb --signoff $(BUILD)/signoff
+.PHONY: check-ir-tile check-ir-tile-bad
+
+check-ir-tile:
+	$(IR_CHECK) --sources $(BUILD)/pse_tile/power_sources.toml --out $(TARGETS_BUILD)/ir_tile
+
+check-ir-tile-bad:
+	mkdir -p $(TARGETS_BAD)
+	if $(IR_CHECK) --sources tests/cases/ir/single_feed.toml --out $(TARGETS_BAD)/ir_tile \
+	  > $(TARGETS_BAD)/ir_tile.log 2>&1; then echo "ir_tile: the check passed"; exit 1; fi
+	grep '^FAIL VDD:' $(TARGETS_BAD)/ir_tile.log
+
 # PLACED NETLISTS
 # Each level's newest placed database, the stitched one when it is not
 # older than placement, with parasitics estimated from placement.

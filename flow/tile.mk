@@ -27,8 +27,11 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/views.stamp
 	$(TILE_TCL) flow/pd/tile_floorplan.tcl $(TILE_CHECK)
 	grep -E '^(outline|u_engine|stations)' $(TILE_LOG)
 
+# The sign-off configuration carries a copy of the feed points.
 $(TILE_BUILD)/2_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/pd/tile_pdn.tcl $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_pdn.tcl $(TILE_CHECK)
+	grep '^sources\.' signoff/pse_tile.toml | diff -q - $(TILE_BUILD)/power_sources.toml \
+	  || { echo "feed points in signoff/pse_tile.toml differ from $(TILE_BUILD)/power_sources.toml"; rm -f $@; exit 1; }
 
 $(TILE_BUILD)/2_scan.odb: $(TILE_BUILD)/2_pdn.odb flow/pd/tile_scan.tcl $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_scan.tcl $(TILE_CHECK)

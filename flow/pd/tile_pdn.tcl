@@ -55,27 +55,58 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
 # FEED POINTS
-# The processor feeds each rail on the M9 straps every source_pitch um in
-# both directions. The points are written for the sign-off configuration.
+# The processor feeds each rail on its M9 straps at points source_pitch um
+# apart in both directions, and the mesh is laid so that those points are
+# where the rail's own M9 and M8 straps cross, over the via stack. Points
+# set at whole multiples of 40 um along each strap fell up to 32 um from
+# the nearest crossing, and the current then ran that far along a 1.6 um
+# M9 strap of 0.25 ohm/um: with the partitions' power spread over their
+# area, the drop was 5.36% with those points and 1.80% with these (an
+# exploration on the grid of tile-north-5, run ir-explore-1). The points
+# are written for the sign-off configuration, whose copy must match them.
+proc strap_boxes {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 set sources [open $build_dir/power_sources.toml w]
 foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   set points {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [expr {ceil([ord::dbu_to_microns [$box yMin]] / $source_pitch) * $source_pitch}]
-      while {$y <= [ord::dbu_to_microns [$box yMax]]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        set y [expr {$y + $source_pitch}]
+  foreach vertical [strap_boxes $net M9] {
+    lassign $vertical vx0 vy0 vx1 vy1
+    set x [expr {($vx0 + $vx1) / 2}]
+    foreach horizontal [strap_boxes $net M8] {
+      lassign $horizontal hx0 hy0 hx1 hy1
+      set y [expr {($hy0 + $hy1) / 2}]
+      if {$x >= $hx0 && $x <= $hx1 && $y >= $vy0 && $y <= $vy1} {
+        lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       }
     }
   }
   if {[llength $points] == 0} {
-    utl::error FLW 4 "no M9 strap on $net_name"
+    utl::error FLW 4 "no crossing of M9 and M8 straps on $net_name"
   }
+  # Every crossing lies on the source_pitch lattice of the first one.
+  lassign [lindex $points 0] x0 y0
+  foreach point $points {
+    lassign $point x y
+    foreach offset [list [expr {$x - $x0}] [expr {$y - $y0}]] {
+      if {abs($offset / $source_pitch - round($offset / $source_pitch)) > 1e-6} {
+        utl::error FLW 5 "feed point $x $y on $net_name is off the $source_pitch um lattice"
+      }
+    }
+  }
+  set points [lmap point [lsort -real -index 1 [lsort -real -index 0 $points]] {
+    format {["M9", %.3f, %.3f]} {*}$point
+  }]
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
   puts "feed points: [llength $points] on $net_name"
 }
