@@ -153,3 +153,11 @@ if {[info exists ::env(TILE_ROUTING_ADJUSTMENTS)]} {
   set routing_adjustments $::env(TILE_ROUTING_ADJUSTMENTS)
 }
 set congestion_iterations 50
+
+# ECO ROUND
+# Drivers over 90% of the libraries' 320 ps slew limit grow up to four times
+# their area, and a grown cell may move 10 um at most.
+set tile_eco_slew_limit 320
+set tile_eco_slew_margin 10
+set tile_eco_sizing_growth 4
+set tile_eco_max_move 10

@@ -2,6 +2,7 @@ source flow/platform.tcl
 source flow/pd/pse_tile.cfg.tcl
 source flow/pd/tile_common.tcl
 source flow/pd/port_buffers.tcl
+source flow/pd/driver_sizing.tcl
 set_thread_count $::env(THREADS)
 
 # POST-ROUTE ECO OF THE TOP
@@ -111,6 +112,11 @@ report_taps trimmed
 # (sign-off's port_buffers row, run signoff-tile-5), so each such port gets
 # one beside it.
 buffer_outputs $port_buffer_cell
+
+# Long repeater nets leave the route over the slew limit (8 pins at SS, run
+# signoff-tile-17), so their drivers grow on the same wires, as in the
+# partitions' round.
+size_slew_drivers $tile_eco_slew_limit $tile_eco_slew_margin $tile_eco_sizing_growth 4
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $setup_margin -max_passes 10
 unset_dont_use $hold_cells
@@ -136,6 +142,29 @@ foreach inst [$block getInsts] {
 }
 join_fences
 detailed_placement -max_displacement {100 100}
+# A resized cell that legalization took more than tile_eco_max_move um away
+# gets its old cell and site back, since the new wires cost more than the
+# size gains (as in the partitions' round, run table-north-3).
+set dbu [$block getDbUnitsPerMicron]
+set reverted 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    continue
+  }
+  lassign [dict get $cells $name] master location
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {[[$inst getMaster] getName] ne $master && abs($x1 - $x0) + abs($y1 - $y0) > $tile_eco_max_move * $dbu} {
+    replace_cell $name $master
+    $inst setLocation $x0 $y0
+    incr reverted
+  }
+}
+puts "tile eco: $reverted resized cells moved back to their old cell and site"
+if {$reverted > 0} {
+  detailed_placement -max_displacement {100 100}
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells $name]} {
