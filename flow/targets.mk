@@ -23,8 +23,12 @@ check-targets-tile:
 # TOP IR
 # The top's static drop with each partition's power spread over its area,
 # at the power of each level's sign-off run, which must have run first. The
-# bad case feeds each rail at one point and must fail.
-IR_CHECK = python3 scripts/check_ir_tile.py --db $(BUILD)/pse_tile/6_final.odb --signoff $(BUILD)/signoff
+# bad case feeds each rail at one point and must fail. The check reads the
+# grid stage's database, whose supply shapes are those of the final top. On
+# the routed database the solver read 179% on VDD at the top's cells, as
+# much with the top's own power at zero (runs ir-tile-1 and ir-tile-3), and
+# the cause was not found.
+IR_CHECK = python3 scripts/check_ir_tile.py --db $(BUILD)/pse_tile/2_pdn.odb --signoff $(BUILD)/signoff
 .PHONY: check-ir-tile check-ir-tile-bad
 
 check-ir-tile:

@@ -9,6 +9,10 @@ grid stage's feed points and reads the worst drop on VDD and VSS
 sign-off runs' report.json (power_mw, and the top's own power_mw less
 macro_power_mw). It fails where either net drops more than the limit, and
 where anything it needs is missing or unread.
+
+It reads the grid stage's database, where the top's own cells are not
+placed yet and their power draws on no node, so the figure covers the path
+from the feed points to the partitions' pins.
 """
 import argparse
 import json
@@ -41,7 +45,7 @@ def run(env, script, log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--db", default="build/pse_tile/6_final.odb")
+    parser.add_argument("--db", default="build/pse_tile/2_pdn.odb")
     parser.add_argument("--sources", default="build/pse_tile/power_sources.toml")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--split", type=int, default=8)

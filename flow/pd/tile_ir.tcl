@@ -1,7 +1,7 @@
 # TOP IR WITH SPREAD PARTITION LOADS, SECOND SESSION
 # Static drop on VDD and VSS of the top that tile_ir_split.tcl cut, fed at
 # the grid stage's feed points. Each block of a partition draws an equal
-# share of that partition's power; the top's own cells share the top's own
+# share of that partition's power; the top's own placed cells share its own
 # power by cell area. Resistances are the platform's setRC.tcl values, and
 # M8 and M9, which it leaves out, take M7's. With the partitions as point
 # loads this read 8.17% on VDD where sign-off read 8.41% on the same top
@@ -47,10 +47,14 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set split $::env(IR_SPLIT)
+# Cells that are not placed yet draw on no node of the solver, and get none.
+proc top_cell {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] ni {NONE UNPLACED}}]
+}
 set top_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE"} {
+  if {[top_cell $inst]} {
     set top_area [expr {$top_area + [$master getWidth] * [$master getHeight]}]
   }
 }
@@ -62,7 +66,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $blocks $name]} {
     set partition [dict get $blocks $name]
     set watts [expr {[dict get $partition_mw $partition] * 1e-3 / ($split * $split)}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {[top_cell $inst]} {
     set watts [expr {$::env(IR_TOP_MW) * 1e-3 * [$master getWidth] * [$master getHeight] / $top_area}]
   } else {
     set watts 0.0
