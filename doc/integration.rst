@@ -112,7 +112,9 @@ Power
 
 The tile has one supply pair (VDD, VSS), no power domains and no
 retention. The processor's grid must feed each rail on the tile's M9
-straps at points at most 40 um apart in both directions. From those points
+straps where they cross the same rail's M8 straps, at points 40 um apart
+in both directions. The grid stage lists them
+(``build/pse_tile/power_sources.toml``). From those points
 the tile holds its own static drop within 2.5% of the supply on each rail,
 and the drop in the processor's grid comes on top. The tile's power at the
 workload is reported with the measured figures.
@@ -133,5 +135,6 @@ What the processor provides
 * Resets of at least the stated minimum length.
 * Port timing within the budgets above.
 * ``scan_en`` at 0 in functional mode.
-* Supply feeds on the M9 straps at most 40 um apart, for each rail.
+* Supply feeds on each rail's M9 straps at their crossings with its M8
+  straps, 40 um apart.
 * No signal routes over the tile.

@@ -335,8 +335,11 @@ rows are too narrow for an M5 pair to cross each of them. The top has M6
 and M7 straps, sized to leave the H-tree and the routes over the
 partitions their tracks, and an M8 and M9 mesh. We assume that the
 processor feeds each rail on the tile's M9 straps at points 40 um apart in
-both directions, about 56 points per rail over the L, and these points are
-the sources of the IR analysis.
+both directions, and these points are the sources of the IR analysis. The
+points are where the rail's own M9 and M8 straps cross, over the via
+stack, which gives 64 points on VDD and 79 on VSS over the L. With points
+set along the M9 straps without regard to the M8 straps, current ran up
+to 32 um along an M9 strap before it reached a via.
 
 The static drops of the two levels add, so the 2.5% per rail is shared
 between them:
