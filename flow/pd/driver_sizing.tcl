@@ -188,3 +188,27 @@ proc size_port_drivers {margin max_growth} {
   }
   puts "port drivers sized: $sized of [llength $ports] ports under the margin"
 }
+
+# A grown cell that legalization took more than max_move um away gets its old cell and site back, since the wires
+# that follow such a move cost more than the size gains: larger cells in the table's pin channels went up to 48 um
+# away and setup fell from -84.7 to -159.3 ps (run table-north-3). The cells dict holds each cell's master and
+# location from before the round.
+proc revert_far_moves {cells insts max_move} {
+  set max_distance [expr {$max_move * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set reverted 0
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      continue
+    }
+    lassign [dict get $cells $name] master location
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {[[$inst getMaster] getName] ne $master && abs($x1 - $x0) + abs($y1 - $y0) > $max_distance} {
+      replace_cell $name $master
+      $inst setLocation $x0 $y0
+      incr reverted
+    }
+  }
+  return $reverted
+}

@@ -299,24 +299,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set padded [get_cells -quiet [dict keys $changed]]
   set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
   detailed_placement -max_displacement {100 100}
-  # A resized cell that legalization took more than eco_max_move um away gets its old cell and site back, since
-  # the wires that follow such a move cost more than the size gains: larger cells in the table's pin channels
-  # went up to 48 um away and setup fell from -84.7 to -159.3 ps (run table-north-3).
-  set reverted 0
-  foreach inst [changed_cells $cells] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      continue
-    }
-    lassign [dict get $cells $name] master location
-    lassign $location x0 y0
-    lassign [$inst getLocation] x1 y1
-    if {[[$inst getMaster] getName] ne $master && abs($x1 - $x0) + abs($y1 - $y0) > $eco_max_move * $dbu} {
-      replace_cell $name $master
-      $inst setLocation $x0 $y0
-      incr reverted
-    }
-  }
+  set reverted [revert_far_moves $cells [changed_cells $cells] $eco_max_move]
   puts "resized cells moved back to their old cell and site: $reverted"
   if {$reverted > 0} {
     detailed_placement -max_displacement {100 100}

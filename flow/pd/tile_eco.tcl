@@ -142,25 +142,7 @@ foreach inst [$block getInsts] {
 }
 join_fences
 detailed_placement -max_displacement {100 100}
-# A resized cell that legalization took more than tile_eco_max_move um away
-# gets its old cell and site back, since the new wires cost more than the
-# size gains (as in the partitions' round, run table-north-3).
-set dbu [$block getDbUnitsPerMicron]
-set reverted 0
-foreach inst $changed {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    continue
-  }
-  lassign [dict get $cells $name] master location
-  lassign $location x0 y0
-  lassign [$inst getLocation] x1 y1
-  if {[[$inst getMaster] getName] ne $master && abs($x1 - $x0) + abs($y1 - $y0) > $tile_eco_max_move * $dbu} {
-    replace_cell $name $master
-    $inst setLocation $x0 $y0
-    incr reverted
-  }
-}
+set reverted [revert_far_moves $cells $changed $tile_eco_max_move]
 puts "tile eco: $reverted resized cells moved back to their old cell and site"
 if {$reverted > 0} {
   detailed_placement -max_displacement {100 100}
