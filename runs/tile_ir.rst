@@ -90,10 +90,14 @@ Macro power
 -----------
 
 The specification takes 1.5 mW for each ``fakeram_256x128`` and 2.0 mW for
-each ``fakeram7_64x256``. Sign-off adds those figures to the Liberty power
-of each SRAM, which the kit's models give as about 4.3 mW for each of the
-table's SRAMs, so the partitions' power in every IR figure here is well
-above the specification's. The figures are conservative on that count.
+each ``fakeram7_64x256``. The limits give those figures as ``macro_mw``,
+which sign-off adds to the power that each SRAM's own model gives, so the
+table's eight SRAMs drew 34.6 mW in signoff-table-14 against the 12 mW
+that the specification takes. The partitions' power in every IR figure
+here is above the specification's, and the figures are conservative on
+that count. The limit file misstates the requirement in this respect;
+the items that it touches are on the open list already (the table's and
+the top's drop) or pass (the engine's).
 
 Driver sizing in the top's ECO round
 ------------------------------------
@@ -138,13 +142,15 @@ trial and not a build of record. Its route ended with 0 markers, its ECO
 round with 0, and its GDS with 112 cells and 0 errors.
 
 The partitions' detailed routes ran much slower than before, at 34 to 47
-minutes a pass for the first three passes at four threads:
+minutes a pass for the first three passes at four threads, with a third
+run beside them, and 1.5 to 4 minutes a pass once a few markers were
+left, with the router's default of 64 passes still to go:
 
 ==========  ===============================================================
-partition   markers after each pass
+partition   markers after each pass, as far as this pass saw
 ==========  ===============================================================
-engine      15,610, 4,810, 4,786, 383, 78, 16, 15
-table       11,280, 3,759, 3,158
+engine      15,610, 4,810, 4,786, 383, 78, 16, 15, 14, 14
+table       11,280, 3,759, 3,158, 319, 43, 9, 9
 ==========  ===============================================================
 
 The engine's clean build before read 14,805, 3,809, 3,453, 260, 44 and
@@ -158,6 +164,9 @@ Not run
 -------
 
 - ``signoff run`` on any database of this pass, flat timing, the target
-  checks and the scan shift simulation on its final netlists.
+  checks and the scan shift simulation on its final netlists. Sign-off's
+  own IR check on the trial top (``--only ir``) failed after 518 s with
+  ``there is no file build/pse_engine/6_final.gds``, since it needs the
+  partitions' finished runs.
 - The partitions' port and slew sizing on a finished route.
 - The top's ECO round on the partitions' final views.
