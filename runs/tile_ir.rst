@@ -17,7 +17,7 @@ Two causes of the top's drop
 Sign-off's current file of signoff-tile-17 (``ir/VDD.current.csv``) shows
 the table's whole current converging on one node at (114.96, 105.84 um),
 the table's centre. The command draws each hardened partition's power at
-one node, so the 35.9 mA of the table came up one via stack. This is the
+one node, so the table's 51 mA came up one via stack. This is the
 command's model of a hardened block, not a property of the grid, and the
 IR row on the open list now starts with ``tool:``.
 
@@ -79,7 +79,7 @@ ir-tile-5 puts the table's worst node at (114.96, 105.84 um), where
 sign-off put it, and ``make check-ir-tile-bad`` is the third row, which
 must fail.
 
-The check does not run on the routed database. There it read 179% on VDD
+The check is not run on the routed database. There it read 179% on VDD
 at the top's own cells (wire2082 at 161.03, 22.95 um), as much with the
 partitions whole (ir-tile-2) and with the top's own power at zero
 (ir-tile-3), so the reading does not come from the loads. The cause was
@@ -114,7 +114,7 @@ On tile-sizing-1, from the round's own extraction::
     tile eco: 2 resized cells moved back to their old cell and site
 
 =====================  ===============  ===============
-route stage            before the ECO   after the ECO
+figure                 before the ECO   after the ECO
 =====================  ===============  ===============
 pins over 320 ps, SS   15               5
 pins over 320 ps, FF   10               1
@@ -122,10 +122,9 @@ setup at SS            -89.9 ps         -28.9 ps
 hold at FF             -25.6 ps         +10.0 ps
 =====================  ===============  ===============
 
-Two of the five pins left at SS are new: ``hold6888/Y`` (431 ps), a hold
-cell that the same round added on a long net, and ``wire1094/A`` (458
-ps), on a net that the round routed again. Hold cells are barred from
-growth. The worst setup path after the round runs from ``u_engine1``'s
+Two of the five pins left at SS were under the limit before the round:
+``hold6888/Y`` (431 ps), the output of a hold cell, which is barred from
+growth, and ``wire1094/A`` (458 ps). Why they rose was not traced. The worst setup path after the round runs from ``u_engine1``'s
 ``scan_out[9]`` through five repeaters to ``scan_out[27]``.
 
 Rebuild of this pass
