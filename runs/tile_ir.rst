@@ -122,7 +122,7 @@ setup at SS            -89.9 ps         -28.9 ps
 hold at FF             -25.6 ps         +10.0 ps
 =====================  ===============  ===============
 
-Two of the five pins left at SS were under the limit before the round:
+Two of the five pins left at SS were not over the limit before the round:
 ``hold6888/Y`` (431 ps), the output of a hold cell, which is barred from
 growth, and ``wire1094/A`` (458 ps). Why they rose was not traced. The worst setup path after the round runs from ``u_engine1``'s
 ``scan_out[9]`` through five repeaters to ``scan_out[27]``.
