@@ -127,6 +127,26 @@ Two of the five pins left at SS were not over the limit before the round:
 growth, and ``wire1094/A`` (458 ps). Why they rose was not traced. The worst setup path after the round runs from ``u_engine1``'s
 ``scan_out[9]`` through five repeaters to ``scan_out[27]``.
 
+Partitions' ECO rounds and the engine's SRAM stack
+--------------------------------------------------
+
+The partitions' sizing-only ECO rounds now grow, on the same wires, the
+driver of each output port under the setup margin and of each net over
+90% of the slew limit, up to four times the area of the cell that the
+round found (``flow/pd/driver_sizing.tcl``), and move a grown cell back
+where legalization takes it more than 10 um. A probe on the table's ECO
+database of table-straps-1, in one session with no legalization or route
+(run eco-sizing-probe-1), took ``rsp_data[887]`` from -96.3 to -53.3 ps
+and the pins over 320 ps at SS from 347 to 71.
+
+The engine's floorplan now leaves one M4 pitch (48 nm) between its two
+stacked SRAMs, where the route stage's marker found a pin of the upper
+SRAM 48 nm from the lower one's obstruction against 72 nm. The SRAMs'
+pins stay on the M4 tracks, since both origins are whole multiples of
+the pitch, and no M2 to M4 guide enters the gap (engine-sizing-1's
+global route). Its global-route repair now aims 30% under the slew
+limit, as the top's does.
+
 Rebuild of this pass
 --------------------
 
