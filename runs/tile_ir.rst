@@ -81,10 +81,15 @@ must fail.
 
 The check is not run on the routed database. There it read 179% on VDD
 at the top's own cells (wire2082 at 161.03, 22.95 um), as much with the
-partitions whole (ir-tile-2) and with the top's own power at zero
-(ir-tile-3), so the reading does not come from the loads. The cause was
-not found. Until it is, the top's own cells and their 5.5 mW are not in
-any IR figure of ours.
+partitions whole (ir-tile-2), with the top's own power at zero
+(ir-tile-3) and with the layers' resistance set by the platform's own
+``set_layer_rc`` (ir-tile-6), so the reading does not come from the
+loads or the resistances. With the top's own cells taken out of the
+routed database it read 1.80% and 1.35% again (ir-tile-7), the grid
+stage's figures, so the routed grid feeds the partitions as the grid
+stage's does, and the placed cells alone upset the solution. The cause
+was not found. Until it is, the top's own cells and their 5.5 mW are not
+in any IR figure of ours.
 
 Macro power
 -----------
