@@ -167,22 +167,38 @@ round with 0, and its GDS with 112 cells and 0 errors.
 
 The partitions' detailed routes ran much slower than before, at 34 to 47
 minutes a pass for the first three passes at four threads, with a third
-run beside them, and 1.5 to 4 minutes a pass once a few markers were
-left, with the router's default of 64 passes still to go:
+run beside them, and 1 to 4 minutes a pass once a few markers were left:
 
 ==========  ===============================================================
-partition   markers after each pass, as far as this pass saw
+partition   markers after each pass
 ==========  ===============================================================
-engine      15,610, 4,810, 4,786, 383, 78, 16, 15, 14, 14
-table       11,280, 3,759, 3,158, 319, 43, 9, 9
+engine      15,610, 4,810, 4,786, 383, 78, 16, 15, 14, 14, then 2 to the
+            64th pass
+table       11,280, 3,759, 3,158, 319, 43, 9, 9, 0
 ==========  ===============================================================
 
 The engine's clean build before read 14,805, 3,809, 3,453, 260, 44 and
 17 and ended with 2 (run route-engine-4), so the markers fell much as
 before, and only each pass took longer. The engine's global-route repair,
 now aimed 30% under the slew limit, added 212 buffers in 129 nets and 307
-hold cells, for 56.4% of its core. Neither partition was finished in this
-pass, so no level has a new sign-off run and the runs of record stand.
+hold cells, for 56.4% of its core.
+
+The engine's two markers no longer lie between the SRAMs. Both are on M4
+at one pin of the lower SRAM, ``g_buffer[1]`` ``read_data[128]``, at
+(60.30 to 60.36, 47.52 um): a short with the SRAM and a spacing marker to
+VSS. On the extracted route, before its ECO round, the engine read setup
+-5.7 ps, hold +2.2 ps at FF and 83 slew pins at SS, where the engine of
+record's round began at -35.2 ps and ended with 238 slew pins (run
+eco-engine-6). Its round grew 44 drivers in 87 steps and moved none back.
+
+The table's stages before its ECO round are unchanged, and it began its
+round at table-straps-1's figures (-100.9 ps setup, -8.8 ps hold at FF,
+349 slew pins at SS). The round sized the drivers of 105 of the 110 late
+outputs, grew 364 drivers in 649 steps and moved 44 back, and its route
+stood at 7,000 markers 60% into its first pass after 16 minutes.
+
+Neither ECO round finished in this pass, so no level has a new sign-off
+run and the runs of record stand.
 
 Not run
 -------
@@ -192,5 +208,5 @@ Not run
   own IR check on the trial top (``--only ir``) failed after 518 s with
   ``there is no file build/pse_engine/6_final.gds``, since it needs the
   partitions' finished runs.
-- The partitions' port and slew sizing on a finished route.
+- The partitions' port and slew sizing through a finished ECO route.
 - The top's ECO round on the partitions' final views.
