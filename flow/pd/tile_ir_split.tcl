@@ -2,7 +2,7 @@
 # The top's sign-off drop analysis draws each partition's whole power at one
 # node near its centre, so that a 208 x 164 um table became a point load of
 # 51 mA (run signoff-tile-17, see the top's IR row on the open list). This
-# session cuts every hardened partition of the final top into split x split
+# session cuts every hardened partition of the top into split x split
 # blocks, each with the partition's supply pin shapes over its own area, and
 # writes that database for tile_ir.tcl, which gives each block an equal share
 # of the partition's power. Blocks made in a session that has read Liberty
