@@ -87,7 +87,7 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
 
 - static IR drop at the top: sign-off draws each partition's power at
   one node and reads 8.41% on VDD at the table's centre, a `tool:` row for
-  which `make check-ir-tile` stands in (1.80%, without the top's own
+  which `make check-ir-tile` stands in (1.80%, run ir-tile-4, without the top's own
   cells, which it cannot yet read on the routed database); the table's
   0.58% on VSS at its clock buffers;
 - the table's E3 returns (-96.6 ps on 34 ports), each driven by a small
