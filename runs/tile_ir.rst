@@ -189,7 +189,9 @@ at one pin of the lower SRAM, ``g_buffer[1]`` ``read_data[128]``, at
 VSS. On the extracted route, before its ECO round, the engine read setup
 -5.7 ps, hold +2.2 ps at FF and 83 slew pins at SS, where the engine of
 record's round began at -35.2 ps and ended with 238 slew pins (run
-eco-engine-6). Its round grew 44 drivers in 87 steps and moved none back.
+eco-engine-6). Its round grew 44 drivers in 87 steps and moved none back,
+and its route read 13,961 markers after its first pass, against 512 in
+eco-engine-6's round.
 
 The table's stages before its ECO round are unchanged, and it began its
 round at table-straps-1's figures (-100.9 ps setup, -8.8 ps hold at FF,
