@@ -2,33 +2,33 @@ name,figure,value
 pse_engine,bench_cycles,53868
 pse_engine,bench_cycles_per_packet,64
 pse_engine,bench_ingress_gbps,256
-pse_engine,cell_area_um2,3774.19
+pse_engine,cell_area_um2,3842.34
 pse_engine,core_area_um2,12380.6
 pse_engine,die_area_um2,12874.3
 pse_engine,excepted_endpoints,0
 pse_engine,exceptions,1
-pse_engine,hold_slack_ns,0.010003
+pse_engine,hold_slack_ns,0.009413
 pse_engine,period_ns,1
-pse_engine,power_mw,13.3957
-pse_engine,setup_slack_ns,0.009748
+pse_engine,power_mw,13.4308
+pse_engine,setup_slack_ns,0.01031
 pse_engine,synth_cells,25067
 pse_engine,timed_endpoints,15482
-pse_engine,wire_length_um,308654
+pse_engine,wire_length_um,315470
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256
-pse_table,cell_area_um2,2318.63
+pse_table,cell_area_um2,2356.24
 pse_table,core_area_um2,33382.4
 pse_table,die_area_um2,34182.1
 pse_table,excepted_endpoints,0
 pse_table,exceptions,1
-pse_table,hold_slack_ns,0.000558
+pse_table,hold_slack_ns,0.007754
 pse_table,period_ns,1
-pse_table,power_mw,35.8654
-pse_table,setup_slack_ns,-0.079192
+pse_table,power_mw,35.8465
+pse_table,setup_slack_ns,-0.247276
 pse_table,synth_cells,11050
 pse_table,timed_endpoints,14462
-pse_table,wire_length_um,521225
+pse_table,wire_length_um,524319
 pse_tile,bench_cycles,53868
 pse_tile,bench_cycles_per_packet,64
 pse_tile,bench_ingress_gbps,256
