@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach {name value} {eco_rounds 1 eco_setup_margin 10 eco_hold_margin 10 eco_buffer_cell BUFx2_ASAP7_75t_L
   eco_macro_moves {} eco_reroute_pins {} eco_sizing_only 0 eco_route_end_iter 64 eco_padding 0
   eco_reroute_marked 1 eco_setup_options {} eco_port_sizing 0 eco_slew_sizing 0 eco_slew_limit 320 eco_slew_margin 10
-  eco_sizing_growth 4 eco_max_move 10} {
+  eco_sizing_growth 4 eco_max_move 10 eco_hold_to_loads 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -172,6 +172,56 @@ proc trim_hold_cells {setup_margin hold_margin buffer_cell} {
   puts "hold cells swapped on setup paths: $swapped"
 }
 
+# HOLD CELLS BESIDE THEIR LOADS
+# The hold repair reads no parasitics for the wires that it makes. On the table it put a delay cell on req_valid[3]
+# halfway along the 100 um wire from the input buffer to its loads, where the cell drove 14 fF with 242 ps of delay
+# at SS and the path missed setup by 247 ps (runs table-sizing-2 and signoff-table-15). With eco_hold_to_loads set,
+# each delay cell that the round added and whose loads' centre lies more than that many um away moves to that
+# centre before legalization, so that the old driver keeps the long wire and the cell drives a short one.
+proc hold_cells_to_loads {cells max_distance} {
+  global block dbu
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$load getName] eq [$inst getName]} {
+        continue
+      }
+      set box [$load getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / $loads - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {$sum_y / $loads - ([$box yMax] - [$box yMin]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > $max_distance * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "hold cells moved to their loads: $moved"
+}
+
 # MACRO MOVES
 # A macro moves with the supply vias that join its pins to the grid above it, so that no via is lost.
 proc move_macro {name dx dy} {
@@ -282,6 +332,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 25
   set_dont_use {HB*xp67_ASAP7_75t_L}
+  if {$eco_hold_to_loads > 0} {
+    hold_cells_to_loads $cells $eco_hold_to_loads
+  }
 
   # LEGALIZE
   set changed {}

@@ -95,6 +95,9 @@ set eco_reroute_marked 0
 # signoff-engine-10).
 set eco_port_sizing 1
 set eco_slew_sizing 1
+# A delay cell that the hold repair adds more than 20 um from the centre of its loads moves there before
+# legalization: on req_valid[3] one sat halfway along a 100 um wire and cost 242 ps at SS (run table-sizing-2).
+set eco_hold_to_loads 20
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
