@@ -233,8 +233,8 @@ signoff-tile-18, 21 minutes) ends::
 Its two failures are new: 46 router shorts and 16 shorts in the GDS's
 trace (VDD and VSS among them), all from the station areas where the ECO
 round's second route attempt and the markers stage left their markers.
-Their rows were written after this run, and it was not repeated with them
-before the end of the pass. The open items read:
+Their rows were written after this run. Under them, a second run on the
+same top (signoff-tile-19) ends SIGNOFF OPEN with 21 checks passing. The open items read:
 
 =========================  ==========================  ==========================
 item                       top of record               this top
