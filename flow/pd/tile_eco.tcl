@@ -198,9 +198,33 @@ puts "tile eco: [llength $changed] cells changed, [dict size $reroute] nets to r
 # The router can stop with DRT-1231 on a pin of an untouched net that it
 # tears up near the new wiring, as the engine's ECO round did. That net loses
 # its wires as well, and the route starts again, at most three times.
+# Each attempt runs in a session of its own on the database written here.
+# Within one session the router kept what the stopped attempt had left in
+# memory: the second attempt began its first pass from that attempt's 114
+# markers without reading the database again, ended that pass at 11,425, and
+# its last markers and 46 shorts stayed through the markers stage into the
+# GDS (run tile-sizing-2, sign-off run signoff-tile-18).
 # The router stops after ten passes. The markers that the route stage could
 # not clear stay where they are, and every further pass only revisits them.
 set eco_route_end_iter 9
+proc route_in_session {database routed drc log} {
+  global eco_route_end_iter
+  set script [file rootname $log].tcl
+  set channel [open $script w]
+  puts $channel "read_db $database
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $drc -verbose 1 -droute_end_iter $eco_route_end_iter
+write_db $routed"
+  close $channel
+  set failed [catch {exec openroad -no_init -no_splash -exit $script > $log 2>@1} message]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  puts $text
+  return [list $failed $text]
+}
+set unrouted $build_dir/5_2_eco_unrouted.odb
+file delete $build_dir/5_2_eco.odb
 set stuck {}
 for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 1} {
@@ -216,19 +240,19 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-  set command [list detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_end_iter]
-  if {![catch {tee -file $build_dir/logs/5_2_eco_route.log $command} message]} {
+  write_db $unrouted
+  lassign [route_in_session $unrouted $build_dir/5_2_eco.odb $build_dir/5_2_eco_drc.rpt \
+    $build_dir/logs/5_2_eco_route.log] failed text
+  if {!$failed && [file exists $build_dir/5_2_eco.odb]} {
     break
   }
-  set channel [open $build_dir/logs/5_2_eco_route.log]
-  set stuck [lmap {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+)} [read $channel]] {set pin}]
-  close $channel
+  set stuck [lmap {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+)} $text] {set pin}]
   if {$stuck eq {} || $attempt >= 3} {
-    error $message
+    error "tile eco: route attempt $attempt failed, see $build_dir/logs/5_2_eco_route.log"
   }
   puts "tile eco: route attempt $attempt stopped on [join $stuck {, }]"
 }
-write_db $build_dir/5_2_eco.odb
+file delete $unrouted
 
 # TIMING AFTER THE ECO
 set spef $build_dir/5_2_eco_after.spef
