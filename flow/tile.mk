@@ -78,12 +78,12 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_2_repair.odb flow/pd/tile_route.tcl
 
 # Repair on the parasitics extracted from the routed database, then the
 # router again on the nets that changed.
-$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb flow/pd/tile_eco.tcl flow/pd/port_buffers.tcl flow/pd/driver_sizing.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
+$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/5_route.odb flow/pd/tile_eco.tcl flow/pd/htree_keepout.tcl flow/pd/port_buffers.tcl flow/pd/driver_sizing.tcl flow/sdc/pse_tile.sdc $(TILE_BUILD)/views.stamp $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_eco.tcl $(TILE_CHECK)
 	grep -E '^tile eco|DRT-0199' $(TILE_LOG) | tail -n 8
 
 # The nets of the markers that the ECO round leaves are routed again alone.
-$(TILE_BUILD)/5_3_markers.odb: $(TILE_BUILD)/5_2_eco.odb flow/pd/tile_markers.tcl $(TILE_COMMON)
+$(TILE_BUILD)/5_3_markers.odb: $(TILE_BUILD)/5_2_eco.odb flow/pd/tile_markers.tcl flow/pd/htree_keepout.tcl $(TILE_COMMON)
 	$(TILE_TCL) flow/pd/tile_markers.tcl $(TILE_CHECK)
 	grep '^tile markers' $(TILE_LOG)
 

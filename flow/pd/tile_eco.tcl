@@ -58,14 +58,20 @@ extract_in_session $build_dir/5_route.odb $spef
 
 read_db $build_dir/5_route.odb
 read_tile_corners
+# The parasitics come before the constraints. The SDC times the stream and
+# scan ports from the register nearest the mean clock arrival, and chose it
+# without them here: the round read +7.4 ps after its route where sign-off,
+# on the same parasitics, read -23.6 ps on s_axis_tvalid from another
+# register (runs tile-sizing-2 and signoff-tile-18), and +3.9 ps where it
+# read -21.0 ps on m_result_ready (run tile-eco-fresh-1).
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 read_repair_constraints
 # The trim below routes the H-tree nets that it changes again, on their own layers.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $htree_routing_layers
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
 }
 set block [ord::get_db_block]
 file delete $build_dir/5_2_eco.rpt
@@ -207,13 +213,19 @@ puts "tile eco: [llength $changed] cells changed, [dict size $reroute] nets to r
 # The router stops after ten passes. The markers that the route stage could
 # not clear stay where they are, and every further pass only revisits them.
 set eco_route_end_iter 9
+# The session lays the keep-outs beside the H-tree's wide wires for the route
+# (see the keep-out script) and writes the database without them.
 proc route_in_session {database routed drc log} {
-  global eco_route_end_iter
+  global eco_route_end_iter htree_wire_spacing
+  set spacing [expr {round($htree_wire_spacing * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set script [file rootname $log].tcl
   set channel [open $script w]
   puts $channel "read_db $database
 set_thread_count $::env(THREADS)
+source flow/pd/htree_keepout.tcl
+set strips \[htree_keepouts htree {M6 M7} $spacing\]
 detailed_route -output_drc $drc -verbose 1 -droute_end_iter $eco_route_end_iter
+htree_keepouts_remove \$strips
 write_db $routed"
   close $channel
   set failed [catch {exec openroad -no_init -no_splash -exit $script > $log 2>@1} message]

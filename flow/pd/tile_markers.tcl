@@ -1,6 +1,7 @@
 source flow/platform.tcl
 source flow/pd/pse_tile.cfg.tcl
 source flow/pd/tile_common.tcl
+source flow/pd/htree_keepout.tcl
 set_thread_count $::env(THREADS)
 
 # MARKERS LEFT BY THE ECO ROUND
@@ -54,8 +55,11 @@ if {[dict size $nets] > 0} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_markers_congestion.rpt
+  # The keep-outs beside the H-tree's wide wires stand for the route only.
+  set strips [htree_keepouts htree {M6 M7} [expr {round($htree_wire_spacing * [$block getDbUnitsPerMicron])}]]
   tee -file $build_dir/logs/5_3_markers_route.log \
     [list detailed_route -output_drc $build_dir/5_3_markers_drc.rpt -verbose 1 -droute_end_iter 9]
+  htree_keepouts_remove $strips
   set channel [open $build_dir/5_3_markers_drc.rpt]
   puts "tile markers: [regexp -all {violation type} [read $channel]] markers after the route"
   close $channel
