@@ -32,16 +32,16 @@ pse_table,wire_length_um,524494
 pse_tile,bench_cycles,53868
 pse_tile,bench_cycles_per_packet,64
 pse_tile,bench_ingress_gbps,256
-pse_tile,cell_area_um2,2418.11
+pse_tile,cell_area_um2,2398.47
 pse_tile,core_area_um2,143557
 pse_tile,die_area_um2,146877
 pse_tile,excepted_endpoints,56
 pse_tile,exceptions,4
-pse_tile,hold_slack_ns,0.009455
+pse_tile,hold_slack_ns,0.009937
 pse_tile,max_delays_ns,0.5
 pse_tile,period_ns,1
-pse_tile,power_mw,95.1255
-pse_tile,setup_slack_ns,-0.023561
+pse_tile,power_mw,95.1108
+pse_tile,setup_slack_ns,0.00629
 pse_tile,synth_cells,6470
 pse_tile,timed_endpoints,15824
-pse_tile,wire_length_um,487775
+pse_tile,wire_length_um,487050
