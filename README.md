@@ -15,24 +15,21 @@ The tile is a top (`pse_tile`) with two hardened partition types: the engine
 north-east corner for the cluster's cache slice.
 
 The design is **not signed off**. Every level is routed to GDS and has a
-whole sign-off run on record, and the RTL is frozen ("RTL freeze"). Every
-level was last built from a clean build folder with the ECO rounds' driver
-sizing, the engine's one-pitch gap between its SRAMs and the top's feed
-points at the strap crossings ("Every level rebuilt with driver sizing and
-the new feed points", runs engine-sizing-2, table-sizing-2 and
-tile-sizing-2). The engine ends SIGNOFF OPEN with setup at +10.3 ps and its
-slew misses down from 238 pins to 90 (run signoff-engine-12). The table
-ends OPEN with its slew misses down from 347 pins to 33, but its setup fell
-to -247.3 ps on an input, where a hold cell stood mid-wire, and to -203.7 ps
-on the returns of E2 and E3, whose wires run down the pin channels on M3
-(run signoff-table-16). The ECO round now moves such hold cells beside their
-loads, which on a copy of the table's route took its worst setup to
--176.5 ps (run table-hold-loads-1); no table has been finished with it yet.
-The top was rebuilt on these partitions (run tile-sizing-2). Its setup
-and drop are about as before, but its ECO round's route left 46 shorts in
-its station areas, so it ends SIGNOFF OPEN with those shorts on the open list (runs
-signoff-tile-18 and signoff-tile-19). The table below
-gives each target against the latest measured figure.
+whole sign-off run on record, and the RTL is frozen ("RTL freeze"). The
+partitions were last built from a clean build folder with the ECO rounds'
+driver sizing ("Every level rebuilt with driver sizing and the new feed
+points"), and the table was then finished from an ECO round that moves its
+new hold cells beside their loads. The top was built again on them with its
+ECO route in sessions of its own, clear of the H-tree's wide wires ("The
+top's ECO route in sessions of its own, beside the H-tree's wide wires",
+run tile-keepout-2). All three levels end SIGNOFF OPEN. The engine reads
+setup +10.3 ps with 90 slew pins open (run signoff-engine-12). The table
+reads -170.9 ps on an input and -176.7 ps on the returns of E2 and E3,
+whose wires run down the pin channels on M3 (run signoff-table-18). The top
+passes its routing, LVS and timing checks, with setup +6.3 ps and hold
++9.9 ps; its clock targets, slew on 2 pins, IR drop as the command draws it
+and the mutant score stay open (run signoff-tile-22). The table below gives
+each target against the latest measured figure.
 
 ![Routed top on its L outline](runs/img/pse_tile_route.png)
 
@@ -41,25 +38,25 @@ gives each target against the latest measured figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
-| core clock, routed at SS | 1.0 GHz | engine +10.3 ps; table -247.3 ps on req_valid[3] and -203.7 ps on 51 of its E2 and E3 returns; top -23.6 ps on s_axis_tvalid; flat timing -17.6 ps from the top into E0, while the table's ports that miss their budgets meet flat by +113.0 ps and more | runs signoff-engine-12, signoff-table-16, signoff-tile-18, flat-final-9 |
-| hold at SS and FF | met | engine +9.4 ps at FF; table +7.8 ps; top +9.5 ps; flat timing +7.8 ps at FF | same runs |
+| core clock, routed at SS | 1.0 GHz | engine +10.3 ps; table -170.9 ps on req_valid[3] and -176.7 ps on 55 of its E2 and E3 returns; top +6.3 ps; flat timing -21.0 ps from E0's cfg_wdata_q[28] to scan_out[16], while the table's ports that miss their budgets meet flat by +117.7 ps and more | runs signoff-engine-12, signoff-table-18, signoff-tile-22, flat-final-10 |
+| hold at SS and FF | met | engine +9.4 ps at FF; table +9.2 ps; top +9.9 ps; flat timing +9.2 ps at FF | same runs |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | "Trial synthesis" |
-| utilization per partition | 53% | engine 56.54% routed (open row), table 41.06% (planned 39.8%, open row) | check-targets-engine-5, check-targets-table-4 on the final databases |
-| plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-8 |
-| SLVT share | at most 25% of cells | engine 5.50%, table 9.48%, top 7.90% routed | check-targets-engine-5, check-targets-table-4, check-targets-tile-8 |
-| hold buffers | under 10% of cell area | engine 9.79%, table 5.25%, top 10.32% routed (open); 9.33% over the whole tile | check-targets-engine-5, check-targets-table-4, check-targets-tile-8 |
-| SRAM clock lead at FF | at least 45 ps | engine 46.3 and 49.7 ps on its extracted route; table 65.4 to 87.0 ps (120.7 to 145.9 ps at SS) | engine-sizing-2, table-sizing-2 |
-| partition insertion delay | table matched to engine | flops 355.4 ps in the engine and 352.1 ps in the table at SS, 184.8 and 192.7 ps at FF, mean on their extracted routes: 3.3 and 7.9 ps apart, inside the taps' 20 ps | engine-sizing-2, table-sizing-2 |
-| H-tree tap arrivals | within 20 ps | 12.7 ps at SS and 29.4 ps at FF on the routed top (open): E0 earliest at FF (122.4 ps against E3's 151.8 ps) | check-targets-tile-8 |
-| insertion delay, flop skew | 600 ps, 100 ps | latest flop 655.7 ps at SS, skew 159.3 ps at SS and 140.9 ps at FF (open) | check-targets-tile-8, flat-final-9 |
+| utilization per partition | 53% | engine 56.54% routed (open row), table 41.06% (planned 39.8%, open row) | check-targets-engine-5, check-targets-table-5 on the final databases |
+| plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-9 |
+| SLVT share | at most 25% of cells | engine 5.50%, table 9.48%, top 7.95% routed | check-targets-engine-5, check-targets-table-5, check-targets-tile-9 |
+| hold buffers | under 10% of cell area | engine 9.79%, table 5.25%, top 9.93% routed; 9.28% over the whole tile | check-targets-engine-5, check-targets-table-5, check-targets-tile-9 |
+| SRAM clock lead at FF | at least 45 ps | engine 46.3 and 49.7 ps on its extracted route; table 65.1 to 86.7 ps (120.0 to 144.7 ps at SS) | engine-sizing-2, table-hold-loads-1 |
+| partition insertion delay | table matched to engine | flops 355.4 ps in the engine and 351.6 ps in the table at SS, 184.8 and 192.5 ps at FF, mean on their extracted routes: 3.8 and 7.7 ps apart, inside the taps' 20 ps | engine-sizing-2, table-hold-loads-1 |
+| H-tree tap arrivals | within 20 ps | 11.8 ps at SS and 26.3 ps at FF on the routed top (open): E0 earliest at FF (121.4 ps against E2's 147.7 ps) | check-targets-tile-9 |
+| insertion delay, flop skew | 600 ps, 100 ps | latest flop 635.8 ps at SS, skew 140.8 ps at SS and 125.9 ps at FF (open) | check-targets-tile-9, flat-final-10 |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | "Scan chain stitching" |
-| global route overflow | none | engine 0, table 0, top 0 | engine-sizing-1, table-sizing-1, tile-sizing-2 |
-| detailed route markers | none | engine 2 at one SRAM pin (open), table 0 after its ECO round, top 99 after its markers stage, 46 of sign-off's shorts among them, in its station areas (open) | engine-sizing-2, table-sizing-2, tile-sizing-2 |
-| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.30%; table 0.58% on VSS at its clock buffers (VDD passes); top 4.62% on VDD and 5.27% on VSS at the table's centre with each partition drawn at one node (open, `tool:`); our own check with the partitions' power spread 1.81% on VDD and 1.35% on VSS, the top's own cells left out (estimate) | signoff-engine-12, signoff-table-16, signoff-tile-18, ir-tile-8 |
+| global route overflow | none | engine 0, table 0, top 0 | engine-sizing-1, table-sizing-1, tile-keepout-2 |
+| detailed route markers | none | engine 2 at one SRAM pin (open), table 0 after its ECO round, top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2 |
+| static IR drop | 0.5% in a partition, 2.0% at the top | engine 0.30%; table 0.58% on VSS at its clock buffers (VDD passes); top 4.62% on VDD and 5.27% on VSS at the table's centre with each partition drawn at one node (open, `tool:`); our own check with the partitions' power spread 1.81% on VDD and 1.35% on VSS, the top's own cells left out (estimate) | signoff-engine-12, signoff-table-18, signoff-tile-22, ir-tile-9 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| sign-off | SIGNOFF PASS at every level | engine OPEN with 23 checks passing, table OPEN with 23, top OPEN with 21 | signoff-engine-12, signoff-table-16, signoff-tile-19 |
+| sign-off | SIGNOFF PASS at every level | engine OPEN with 23 checks passing, table OPEN with 23, top OPEN with 23 | signoff-engine-12, signoff-table-18, signoff-tile-22 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
@@ -81,31 +78,27 @@ from a report, a review finding or a failing test.
 
 Misses stand in `signoff/pending` with their figures. The main ones are:
 
-- the top's ECO route: 46 shorts and 50 rule markers in its station
-  areas, which also fail LVS and the deck's M4 rules (run signoff-tile-18);
 - static IR drop at the top: sign-off draws each partition's power at
   one node and reads 4.62% on VDD and 5.27% on VSS at the table's centre,
   a `tool:` row for which `make check-ir-tile` stands in (1.81%, run
-  ir-tile-8, without the top's own cells, which it cannot yet read on the
+  ir-tile-9, without the top's own cells, which it cannot yet read on the
   routed database); the table's 0.58% on VSS at its clock buffers;
-- the table's returns to E2 and E3 (-203.7 ps on 51 ports), whose wires
+- the table's returns to E2 and E3 (-176.7 ps on 55 ports), whose wires
   run about twice their distance, mostly on M3 down the pin channels,
-  where the floorplan meant them to run on M5 over the SRAMs; growing
-  their drivers did not mend them (run signoff-table-16);
-- the table's input req_valid[3] (-247.3 ps), behind a hold cell that the
-  ECO round put mid-wire; the round now moves such cells beside their
-  loads (run table-hold-loads-1), and no table has been finished with it;
+  where the floorplan meant them to run on M5 over the SRAMs, behind
+  buffers that placement put in those channels (run signoff-table-18);
+- the table's input req_valid[3] (-170.9 ps), behind two delay cells and
+  a capture clock 78 ps before the budget's reference register;
 - the clock at the top: the latest flop, the flop skew across the tile,
-  the taps at FF after the ECO round, the clock-pin slew at TT and the
-  port skew;
+  the taps at FF, the clock-pin slew at TT and the port skew;
 - slew: 90 pins of the engine, some on nets that its ECO route took far
-  round, 33 of the table's and 3 of the top's; five of the
-  engine's clock pins on one long leaf net at TT;
-- one input of the top (-23.6 ps), M4 spacing at the table's SRAM edges,
-  the router and M4.S.2
-  markers at one of the engine's SRAM pins, and the engine's utilization;
-- flat timing (-17.6 ps into E0), the top's hold-cell share and its mutant score
-  (25 of 30, against 26).
+  round, 39 of the table's and 2 of the top's; five of the engine's clock
+  pins on one long leaf net at TT;
+- M4 spacing at the table's SRAM edges, the router and M4.S.2 markers at
+  one of the engine's SRAM pins (both seen again inside the top), and the
+  engine's utilization;
+- flat timing (-21.0 ps from E0 to scan_out[16]) and the top's mutant
+  score (25 of 30, against 26).
 
 `runs/runs.csv` lists every run, and the records in `runs/` explain the
 ones that decided something.
