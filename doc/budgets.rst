@@ -81,7 +81,10 @@ difference falls outside every budget.
 Floorplan
 ---------
 
-The built floorplan is read from ``build/pse_tile/6_final.odb``. The die is
+The built floorplan is read from ``build/pse_tile/6_final.odb`` of the build
+of record. The flow has since changed the outline so that the notch is a
+quarter of the box (*Dolly-PSE specification*, Floorplan), and the slots
+below move with it. The die of record is
 435.888 x 336.96 um with a core margin of 2.16 um. The notch at the
 north-east corner is 212.544 x 146.88 um, from x = 223.344 and y = 190.08 um
 to the die's corner. The engine is 94.608 x 136.08 um and the table

@@ -167,9 +167,13 @@ typical views are not compared with flat timing.
 Outline and notch
 -----------------
 
-The die is 435.888 x 336.96 um. The notch at the north-east corner is
-212.544 x 146.88 um, from x = 223.344 um and y = 190.08 um to the die's
-corner, and holds the cluster's cache slice.
+The flow now gives a die of 435.888 x 332.64 um with a notch at the
+north-east corner of 212.544 x 170.64 um, from x = 223.344 um and y =
+162.0 um to the die's corner, which is 25.01% of the box and holds the
+cluster's cache slice (run tile-fp-notch-1). No top has been built on this
+outline yet. The pin map and the other figures in this note are from the
+build of record, whose die is 435.888 x 336.96 um with a notch of 212.544
+x 146.88 um (21.3% of the box, short of a quarter).
 
 In the top's database the notch carries a hard placement blockage and an
 obstruction on every layer from the wells to the pad layer, and it holds
@@ -228,10 +232,11 @@ Clock pins
 ``s_axil_aclk`` (500 MHz) on the west edge. The tile uses rising edges
 only. The two clocks must arrive in phase at the pins, with every second
 ``clk`` edge on an ``s_axil_aclk`` edge, because the crossing between them
-is timed as synchronous paths and has no synchronizer. The tile is timed
-with no skew between the two pins, so any skew that the processor's clock
-network leaves between them must be covered in the processor's timing of
-the crossing paths.
+is timed as synchronous paths and has no synchronizer. The processor must
+deliver the two clocks within 50 ps of each other at the pins, in either
+order. The tile's timing and hold repair of the crossing paths take that
+skew (*Dolly-PSE specification*, Clocks and resets), and the processor
+cannot time these paths itself, since they lie inside the tile.
 
 The figures are from the tap-arrival report on the routed top with the
 sign-off SPEF (run htree-report-2), from sign-off (signoff-tile-22) and

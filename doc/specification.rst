@@ -168,6 +168,31 @@ crossing between them is timed as ordinary paths without a synchronizer,
 and the two trees are built so that the crossing registers see matched
 insertion delay.
 
+The tile tolerates up to 50 ps of skew between the ``clk`` and
+``s_axil_aclk`` pins, in either order, and the processor must deliver the
+two clocks within it. The top's constraints add the 50 ps to the
+uncertainty of every path between the two clocks in both directions, in
+both modes, so these paths are timed with 80 ps for setup and 60 ps for
+hold at every corner, and their hold is repaired with it. We chose the
+figure from the crossing paths of the synthesized top, with ideal clocks
+and no wires (run cross-skew-1):
+
+* There are 126 crossing endpoints, 40 from ``clk`` into ``pse_axil``
+  (read data, response and the core reset state) and 86 from
+  ``s_axil_aclk`` into ``pse_cfg_bridge`` (request, address, data and
+  strobes).
+* Setup costs little. A crossing path has one ``clk`` cycle, and the
+  slowest one leaves 636 ps at SS with the 80 ps.
+* Hold is the cost. The shortest paths take 38 to 88 ps at FF, so with 60
+  ps of uncertainty each needs up to about 30 ps more. One ``HB3xp67`` or
+  ``HB4xp67`` (29 to 41 ps at FF, 0.09 to 0.10 um2) covers that, about 13
+  um2 over all endpoints, or half a point of the top's hold-buffer budget
+  (estimate).
+* The pins are about 250 um apart along the edges (``clk`` at x = 218 um on
+  the south edge, ``s_axil_aclk`` at y = 35 um on the west edge), and 50 ps
+  is two and a half times the spread that the tile allows between its own
+  taps.
+
 ``rst_n`` and ``s_axil_aresetn`` are active low and asynchronous to the
 tile. Each passes ``pse_sync`` in its own domain and is then distributed as
 a synchronous reset through registered stages, one of them at the entry of
@@ -233,6 +258,16 @@ table, a channel and E2 or E3 (12 + 126 + 12 + 143 = 293 um), and E3 ends
 at x = 170 um, clear of the notch. The top's 1,320 um2 of cells (planned)
 fit easily in the south strip, the west region and the channels.
 
+The notch is a quarter of the bounding box, within half a point (24.5% to
+25.5%). The outline follows from the partitions' outlines. E0 and E1 stand
+on the south strip with the notch over them, and the table with E2 and E3
+rises by the least multiple of 2.16 um that gives the notch its share,
+which deepens the strip under the table by as much. With the engine at
+94.608 x 136.08 um and the table at 208.224 x 138.24 um, the box is 435.888
+x 332.64 um (144,994 um2) and the notch 212.544 x 170.64 um (25.01%), with
+the table 21.6 um up (run tile-fp-notch-1). The notch holds the planned
+190 x 155 um slot.
+
 The box stays at 360 um only if the engine's placed area comes out below
 about 4,770 um2 (0.076 um2 per cell), because E0 and E1 then get 63 um each.
 The first synthesis decides between the two.
@@ -263,12 +298,9 @@ Placement rules:
   its west end. That edge faces the south strip for E0 and E1 and the
   table for E2 and E3, and its west end lies next to the table in all four
   places.
-* E0 and E1 stand as high as the notch allows. The free space over them,
-  with the die's margin, is one stacked channel wide (10.8 um), and the
-  strip under their pins is 41.04 um deep against 21.6 um under the table.
-  The table's returns, the collector and the packet bus to E1 all meet
-  there, and with E0 and E1 on the table's line the top's detailed route
-  did not converge in that strip.
+* E0 and E1 stand on the south strip, straight under the notch. Raising
+  them raises the notch's floor, and the box would have to grow by about
+  twice as much to keep the notch's share.
 * An engine stacks its two SRAMs along its east edge in R0, so that their
   pins (all on the macro's left edge, on M4) face the array.
 * The table places its SRAM row along its north side with the crossbar

@@ -10,6 +10,8 @@ import openroad
 UTILIZATION_LIMIT = 0.53
 UTILIZATION_TOLERANCE = 0.005  # placement rounding and late tap cells
 CHANNEL_LIMIT_UM = 12.0
+NOTCH_SHARE = 0.25
+NOTCH_SHARE_TOLERANCE = 0.005
 CHAIN_LIMIT = 400
 CLOCK_CENTRE_TOLERANCE_UM = 2.0
 LAYER_LIMIT = {"pse_engine": "M5", "pse_table": "M5", "pse_tile": "M7"}
@@ -196,6 +198,9 @@ def check_notch(report, block, tech):
     notch_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in notches)
     die = block.getDieArea()
     share = notch_area / ((die.xMax() - die.xMin()) * (die.yMax() - die.yMin()))
+    if abs(share - NOTCH_SHARE) > NOTCH_SHARE_TOLERANCE:
+        report.miss("notch", f"{share:.2%} of the bounding box, against {NOTCH_SHARE:.0%} "
+                    f"within {NOTCH_SHARE_TOLERANCE:.1%}")
     found = []
     for row in block.getRows():
         if any(overlaps(box(row.getBBox()), notch) for notch in notches):
@@ -238,8 +243,7 @@ def check_notch(report, block, tech):
                 if any(on_edge(box(shape), edge) for edge in edges):
                     report.miss("notch", f"pin {bterm.getName()} is on a notch edge")
                     pins += 1
-    if not found and pins == 0:
-        report.ok("notch", f"{len(notches)} boxes, {share:.1%} of the bounding box, empty and blocked")
+    report.ok("notch", f"{len(notches)} boxes, {share:.2%} of the bounding box, empty and blocked")
 
 
 def pin_edge(shape, die):

@@ -46,7 +46,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 # and the stage fails unless the lines here are the same.
 [power]
 sources.VDD = [["M9", 32.160, 32.160], ["M9", 72.160, 32.160], ["M9", 112.160, 32.160], ["M9", 152.160, 32.160], ["M9", 192.160, 32.160], ["M9", 232.160, 32.160], ["M9", 272.160, 32.160], ["M9", 312.160, 32.160], ["M9", 352.160, 32.160], ["M9", 392.160, 32.160], ["M9", 432.160, 32.160], ["M9", 32.160, 72.160], ["M9", 72.160, 72.160], ["M9", 112.160, 72.160], ["M9", 152.160, 72.160], ["M9", 192.160, 72.160], ["M9", 232.160, 72.160], ["M9", 272.160, 72.160], ["M9", 312.160, 72.160], ["M9", 352.160, 72.160], ["M9", 392.160, 72.160], ["M9", 432.160, 72.160], ["M9", 32.160, 112.160], ["M9", 72.160, 112.160], ["M9", 112.160, 112.160], ["M9", 152.160, 112.160], ["M9", 192.160, 112.160], ["M9", 232.160, 112.160], ["M9", 272.160, 112.160], ["M9", 312.160, 112.160], ["M9", 352.160, 112.160], ["M9", 392.160, 112.160], ["M9", 432.160, 112.160], ["M9", 32.160, 152.160], ["M9", 72.160, 152.160], ["M9", 112.160, 152.160], ["M9", 152.160, 152.160], ["M9", 192.160, 152.160], ["M9", 232.160, 152.160], ["M9", 272.160, 152.160], ["M9", 312.160, 152.160], ["M9", 352.160, 152.160], ["M9", 392.160, 152.160], ["M9", 432.160, 152.160], ["M9", 32.160, 192.160], ["M9", 72.160, 192.160], ["M9", 112.160, 192.160], ["M9", 152.160, 192.160], ["M9", 192.160, 192.160], ["M9", 32.160, 232.160], ["M9", 72.160, 232.160], ["M9", 112.160, 232.160], ["M9", 152.160, 232.160], ["M9", 192.160, 232.160], ["M9", 32.160, 272.160], ["M9", 72.160, 272.160], ["M9", 112.160, 272.160], ["M9", 152.160, 272.160], ["M9", 192.160, 272.160], ["M9", 32.160, 312.160], ["M9", 72.160, 312.160], ["M9", 112.160, 312.160], ["M9", 152.160, 312.160], ["M9", 192.160, 312.160]]
-sources.VSS = [["M9", 12.160, 12.160], ["M9", 52.160, 12.160], ["M9", 92.160, 12.160], ["M9", 132.160, 12.160], ["M9", 172.160, 12.160], ["M9", 212.160, 12.160], ["M9", 252.160, 12.160], ["M9", 292.160, 12.160], ["M9", 332.160, 12.160], ["M9", 372.160, 12.160], ["M9", 412.160, 12.160], ["M9", 12.160, 52.160], ["M9", 52.160, 52.160], ["M9", 92.160, 52.160], ["M9", 132.160, 52.160], ["M9", 172.160, 52.160], ["M9", 212.160, 52.160], ["M9", 252.160, 52.160], ["M9", 292.160, 52.160], ["M9", 332.160, 52.160], ["M9", 372.160, 52.160], ["M9", 412.160, 52.160], ["M9", 12.160, 92.160], ["M9", 52.160, 92.160], ["M9", 92.160, 92.160], ["M9", 132.160, 92.160], ["M9", 172.160, 92.160], ["M9", 212.160, 92.160], ["M9", 252.160, 92.160], ["M9", 292.160, 92.160], ["M9", 332.160, 92.160], ["M9", 372.160, 92.160], ["M9", 412.160, 92.160], ["M9", 12.160, 132.160], ["M9", 52.160, 132.160], ["M9", 92.160, 132.160], ["M9", 132.160, 132.160], ["M9", 172.160, 132.160], ["M9", 212.160, 132.160], ["M9", 252.160, 132.160], ["M9", 292.160, 132.160], ["M9", 332.160, 132.160], ["M9", 372.160, 132.160], ["M9", 412.160, 132.160], ["M9", 12.160, 172.160], ["M9", 52.160, 172.160], ["M9", 92.160, 172.160], ["M9", 132.160, 172.160], ["M9", 172.160, 172.160], ["M9", 212.160, 172.160], ["M9", 252.160, 172.160], ["M9", 292.160, 172.160], ["M9", 332.160, 172.160], ["M9", 372.160, 172.160], ["M9", 412.160, 172.160], ["M9", 12.160, 212.160], ["M9", 52.160, 212.160], ["M9", 92.160, 212.160], ["M9", 132.160, 212.160], ["M9", 172.160, 212.160], ["M9", 212.160, 212.160], ["M9", 12.160, 252.160], ["M9", 52.160, 252.160], ["M9", 92.160, 252.160], ["M9", 132.160, 252.160], ["M9", 172.160, 252.160], ["M9", 212.160, 252.160], ["M9", 12.160, 292.160], ["M9", 52.160, 292.160], ["M9", 92.160, 292.160], ["M9", 132.160, 292.160], ["M9", 172.160, 292.160], ["M9", 212.160, 292.160], ["M9", 12.160, 332.160], ["M9", 52.160, 332.160], ["M9", 92.160, 332.160], ["M9", 132.160, 332.160], ["M9", 172.160, 332.160], ["M9", 212.160, 332.160]]
+sources.VSS = [["M9", 12.160, 12.160], ["M9", 52.160, 12.160], ["M9", 92.160, 12.160], ["M9", 132.160, 12.160], ["M9", 172.160, 12.160], ["M9", 212.160, 12.160], ["M9", 252.160, 12.160], ["M9", 292.160, 12.160], ["M9", 332.160, 12.160], ["M9", 372.160, 12.160], ["M9", 412.160, 12.160], ["M9", 12.160, 52.160], ["M9", 52.160, 52.160], ["M9", 92.160, 52.160], ["M9", 132.160, 52.160], ["M9", 172.160, 52.160], ["M9", 212.160, 52.160], ["M9", 252.160, 52.160], ["M9", 292.160, 52.160], ["M9", 332.160, 52.160], ["M9", 372.160, 52.160], ["M9", 412.160, 52.160], ["M9", 12.160, 92.160], ["M9", 52.160, 92.160], ["M9", 92.160, 92.160], ["M9", 132.160, 92.160], ["M9", 172.160, 92.160], ["M9", 212.160, 92.160], ["M9", 252.160, 92.160], ["M9", 292.160, 92.160], ["M9", 332.160, 92.160], ["M9", 372.160, 92.160], ["M9", 412.160, 92.160], ["M9", 12.160, 132.160], ["M9", 52.160, 132.160], ["M9", 92.160, 132.160], ["M9", 132.160, 132.160], ["M9", 172.160, 132.160], ["M9", 212.160, 132.160], ["M9", 252.160, 132.160], ["M9", 292.160, 132.160], ["M9", 332.160, 132.160], ["M9", 372.160, 132.160], ["M9", 412.160, 132.160], ["M9", 12.160, 172.160], ["M9", 52.160, 172.160], ["M9", 92.160, 172.160], ["M9", 132.160, 172.160], ["M9", 172.160, 172.160], ["M9", 212.160, 172.160], ["M9", 12.160, 212.160], ["M9", 52.160, 212.160], ["M9", 92.160, 212.160], ["M9", 132.160, 212.160], ["M9", 172.160, 212.160], ["M9", 212.160, 212.160], ["M9", 12.160, 252.160], ["M9", 52.160, 252.160], ["M9", 92.160, 252.160], ["M9", 132.160, 252.160], ["M9", 172.160, 252.160], ["M9", 212.160, 252.160], ["M9", 12.160, 292.160], ["M9", 52.160, 292.160], ["M9", 92.160, 292.160], ["M9", 132.160, 292.160], ["M9", 172.160, 292.160], ["M9", 212.160, 292.160]]
 
 [[mode]]
 name = "func"

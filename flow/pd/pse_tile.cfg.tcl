@@ -31,6 +31,9 @@ set core_margin 2.16
 set channel_width 11.664
 set channel_height 10.8
 set south_strip_height 21.6
+# The notch is a quarter of the box, within half a point.
+set notch_share 0.25
+set notch_share_tolerance 0.005
 set west_strip_width 10.8
 set macro_halo {1.08 0.54}
 set engine_orients {R0 MX MY}

@@ -68,43 +68,60 @@ set table_h [ord::dbu_to_microns [$table_master getHeight]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
+set strip_y [snap [expr {$core_y0 + $south_strip_height}] $grid_y]
 set table_x [snap [expr {$core_x0 + $west_strip_width}] $grid_x]
-set table_y [snap [expr {$core_y0 + $south_strip_height}] $grid_y]
 set east_x [snap [expr {$table_x + $table_w + $channel_width}] $grid_x]
-set north_y [snap [expr {$table_y + $table_h + $channel_height}] $grid_y]
-
-# E0 and E1 stand as high as the notch allows, leaving free space over them
-# one stacked channel wide with the die's margin. Their pins face south, and
-# on the table's line the strip under them was 24 um deep where the table's
-# returns, the collector and the packet bus meet.
-set east_y [snap [expr {max($table_y, $table_y + $table_h - $engine_h - $channel_height + $core_margin)}] $grid_y]
-
-dict set slot u_table [list $table_x $table_y]
-dict set slot u_engine0 [list $east_x $east_y]
-dict set slot u_engine1 [list [snap [expr {$east_x + $engine_w + $channel_width}] $grid_x] $east_y]
-dict set slot u_engine2 [list $table_x $north_y]
-dict set slot u_engine3 [list [snap [expr {$table_x + $engine_w + $channel_width}] $grid_x] $north_y]
+set east1_x [snap [expr {$east_x + $engine_w + $channel_width}] $grid_x]
+set north1_x [snap [expr {$table_x + $engine_w + $channel_width}] $grid_x]
 
 # OUTLINE
 # The core ends flush with the outer partitions, so that no row sliver is
 # left beside them. The die is the core grown by core_margin on every side.
-set core_x1 [expr {[lindex [dict get $slot u_engine1] 0] + $engine_w}]
-set core_y1 [expr {$north_y + $engine_h}]
-set core_notch_x [expr {max($table_x + $table_w, [lindex [dict get $slot u_engine3] 0] + $engine_w)}]
-set core_notch_y [expr {$table_y + max($table_h, $engine_h)}]
-
+# E0 and E1 stand on the south strip with the notch straight over them. The
+# table and the engines over it rise by the least step of grid_y that makes
+# the notch its share of the box, which deepens the strip under the table.
+set east_y $strip_y
+set core_x1 [expr {$east1_x + $engine_w}]
+set core_notch_x [expr {max($table_x + $table_w, $north1_x + $engine_w)}]
+set core_notch_y [expr {$east_y + $engine_h}]
 set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
 set notch_x [expr {$core_notch_x + $core_margin}]
 set notch_y [expr {$core_notch_y + $core_margin}]
+
+set lift 0.0
+while {1} {
+  set table_y [expr {$strip_y + $lift}]
+  set north_y [snap [expr {$table_y + $table_h + $channel_height}] $grid_y]
+  set core_y1 [expr {$north_y + $engine_h}]
+  set die_y1 [expr {$core_y1 + $core_margin}]
+  set notch_share_built [expr {($die_x1 - $notch_x) * ($die_y1 - $notch_y) / ($die_x1 * $die_y1)}]
+  if {$notch_share_built >= $notch_share} {
+    break
+  }
+  set lift [expr {$lift + $grid_y}]
+  if {$lift > $die_x1} {
+    utl::error FLW 7 "no height of the box gives the notch [expr {100 * $notch_share}]% of it"
+  }
+}
+if {$notch_share_built > $notch_share + $notch_share_tolerance} {
+  utl::error FLW 6 [format "the notch takes %.2f%% of the box, over the %.1f%% allowed" \
+    [expr {100 * $notch_share_built}] [expr {100 * ($notch_share + $notch_share_tolerance)}]]
+}
+
+dict set slot u_table [list $table_x $table_y]
+dict set slot u_engine0 [list $east_x $east_y]
+dict set slot u_engine1 [list $east1_x $east_y]
+dict set slot u_engine2 [list $table_x $north_y]
+dict set slot u_engine3 [list $north1_x $north_y]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_x1 0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 0 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_notch_y \
                 $core_notch_x $core_notch_y $core_notch_x $core_y1 $core_x0 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f)" \
-  $die_x1 $die_y1 [expr {$die_x1 - $notch_x}] [expr {$die_y1 - $notch_y}] $notch_x $notch_y]
+puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f), %.2f%% of the box, table %.2f um up" \
+  $die_x1 $die_y1 [expr {$die_x1 - $notch_x}] [expr {$die_y1 - $notch_y}] $notch_x $notch_y \
+  [expr {100 * $notch_share_built}] $lift]
 
 # TABLE
 proc place_partition {inst location orient} {

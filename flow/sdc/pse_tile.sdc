@@ -20,6 +20,15 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name s_axil_aclk -period $config_period [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# CLOCK PIN SKEW
+# The processor may deliver the two clocks up to 50 ps apart at the pins, in either order. Paths between the clocks
+# take that skew on top of the uncertainty in both directions, so that hold is repaired and signed off with it.
+set pin_skew 50
+foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {10 + $pin_skew}]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
