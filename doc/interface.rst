@@ -292,7 +292,14 @@ Performance
 At 1.0 GHz the stream port takes 256 Gb/s for back-to-back 2,048-byte
 packets with lookups of eight levels. A packet of L bytes is scanned in
 about ceil(L / ``OFFSETS``) cycles, and each walk level takes at most 10
-cycles with no contention. An engine needs about 95 cycles a packet for an
-eight-level walk whatever the length, so the tile keeps line rate for
-packets of 760 bytes and more. Below that the rate is one packet every
-about 24 cycles, given by the walk.
+cycles with no contention. With an eight-level walk an engine needs about
+ceil(L / ``OFFSETS``) + 23 cycles for a packet, and at least 95 whatever
+the length. A stream of packets of one length keeps line rate from 760
+bytes, wherever the groups of the walk lie. Below that the rate is one
+packet every about 24 cycles, given by the walk.
+
+An engine receives every fourth packet, so at line rate it has the beats
+of four packets for each packet of its own. A mix of lengths keeps line
+rate only while these beats cover, on average, the cycles that the engine
+needs for its packets. Otherwise both buffers of the engine fill and
+``s_axis_tready`` falls at packet starts.

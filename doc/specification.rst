@@ -141,10 +141,20 @@ beat of a packet in the cycle after the previous ``tlast``.
 
 Short packets are bound by the walk. An engine needs about 95 cycles a
 packet whatever its length, and at line rate it receives a packet every
-4 x ceil(L / 32) cycles. Line rate therefore holds from 24 beats (737 bytes)
-up. *Dolly-PSE interface* states the floor as 760 bytes, which is the same
-number of beats and leaves room for occasional bank conflicts. Below the
-floor the tile takes a packet about every 24 cycles.
+4 x ceil(L / 32) cycles. A stream of one length therefore keeps line rate
+from 24 beats (737 bytes) up. *Dolly-PSE interface* states the floor as 760
+bytes, which is the same number of beats. Line rate holds there wherever
+the groups of the walk lie. Below the floor the tile takes a packet about
+every 24 cycles.
+
+A mix of lengths is bound by the engine that receives the long packets.
+An engine needs about ceil(L / ``OFFSETS``) + 23 cycles for a packet of L
+bytes (at least 95). At line rate it has the beats of four packets for
+each of its own, and these must cover its need on average, or both of its
+buffers fill and ``s_axis_tready`` falls at packet starts. A 2,048-byte
+packet followed by three of 760 bytes, repeated, gives the engine that
+takes the long packets 136 cycles for each of them. That is enough at 20
+offsets (126 cycles) but not at 16 (151 cycles).
 
 The longest walk also sets the software rule for rewriting an unlinked
 group (*Dolly-PSE interface*, Registers). A walk that read a parent group
