@@ -67,7 +67,7 @@ of bytes accepted into the engine.
 
 A packet of more than 64 beats is truncated. Beats 65 onwards are accepted
 and dropped up to and including ``tlast``, L is 2,048 and the result has
-its truncation flag set.
+its truncation flag set. Its result leaves after its ``tlast``.
 
 Packets go to the four engines in strict rotation (0, 1, 2, 3, 0, ...),
 starting at engine 0 after a core reset. Each engine holds two packet
@@ -166,8 +166,8 @@ Addresses are byte addresses on ``s_axil_awaddr`` and ``s_axil_araddr``.
 Bits [1:0] are ignored. Staging registers take the bytes that ``wstrb``
 selects. Command registers act on every write, whatever ``wstrb``, decode
 all 32 bits of ``wdata`` and read as 0. A write to ID or PARAM is ignored
-and answered OKAY. An address that is not listed returns SLVERR, and a read of it gives
-0.
+and answered OKAY. Bits that are not listed read as 0 and ignore writes.
+An address that is not listed returns SLVERR, and a read of it gives 0.
 
 ==========================  ======  ======  =========================================
 address                     name    access  description
@@ -190,8 +190,9 @@ Pattern registers are staging copies. A write to PCOMMIT makes the staged
 set the pending set of every engine, and an engine applies its pending set
 when it starts the scan of its next packet. A packet is scanned with exactly
 one set. Every packet whose first beat is accepted after the PCOMMIT write
-response uses the new set. A packet accepted before it may use either set,
-so a clean cut needs the result of every earlier packet first.
+response uses the new set or a set committed after it. A packet accepted
+before it may use either set, so a clean cut needs the result of every
+earlier packet first.
 
 TCMD writes the four entries of a group in one bank cycle, so a lookup of
 that group sees either the old group or the new one, never a mix. The
@@ -243,10 +244,13 @@ AXI4-Lite transactions
 The slave serves one transaction at a time. It raises ``awready`` and
 ``wready`` together, for one cycle, only when ``awvalid`` and ``wvalid``
 are both high, so an accepted write always has both its address and its
-data. When a write and a read wait together, the one that was not served
-last goes first. ``bvalid`` or ``rvalid`` rises when the core has done the
-access. A write to a command register is answered after the command is
-done.
+data. A write waits once ``awvalid`` and ``wvalid`` are both high, and a
+read once ``arvalid`` is high. When a write and a read wait together, the
+one that was not served last goes first. At the first such tie after
+``s_axil_aresetn`` the write goes first, and a core reset leaves the order
+as it was. ``bvalid`` or ``rvalid`` rises when the core has done the
+access, within 16 ``clk`` cycles of the transaction being accepted. A write
+to a command register is answered after the command is done.
 
 Resets
 ------
@@ -261,6 +265,8 @@ reset                   minimum length                    clears
 ``rst_n``               32 ``clk`` cycles                 engines, table control,
                                                           dispatch, collector,
                                                           pattern sets, staging
+                                                          (PVLO to PMHI, TDATA
+                                                          and TGROUP)
 ``s_axil_aresetn``      8 ``s_axil_aclk`` cycles          the AXI4-Lite slave
 ======================  ================================  ==========================
 
@@ -272,12 +278,16 @@ No port accepts a transfer while the logic behind it is in reset:
 * The core reset acts through its synchronizer, so the ports go quiet
   within 8 ``clk`` cycles of ``rst_n`` falling. From then until the core
   has left reset, ``s_axis_tready`` and ``m_result_valid`` are low and
-  results in flight are lost. A beat
-  presented in the first cycle after ``rst_n`` rises waits until
-  ``tready`` rises, then starts a packet.
+  results in flight are lost. ``s_axis_tready`` rises, and the AXI4-Lite
+  slave accepts transactions again, within 8 ``clk`` cycles of ``rst_n``
+  rising. A beat presented in the first cycle after ``rst_n`` rises waits
+  until ``tready`` rises, then starts a packet.
 * While the core is in reset, ``awready``, ``wready`` and ``arready`` are
-  low, from at most 16 ``clk`` cycles after ``rst_n`` falls. A transaction already accepted ends with SLVERR. A table command
-  that it carried is either done completely or not at all.
+  low, from at most 16 ``clk`` cycles after ``rst_n`` falls. A transaction
+  that has not had its response when the reset reaches the slave ends with
+  SLVERR, with read data 0, at most 8 ``clk`` cycles after ``rst_n`` falls.
+  A table command answered OKAY was done, and one answered SLVERR was
+  either done completely or not at all.
 * ``s_axil_aresetn`` alone clears the slave within 5 ``s_axil_aclk``
   cycles of falling. The AXI4-Lite master is reset
   with it, as the protocol requires. After the reset the slave accepts
