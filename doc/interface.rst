@@ -169,22 +169,22 @@ all 32 bits of ``wdata`` and read as 0. A write to ID or PARAM is ignored
 and answered OKAY. Bits that are not listed read as 0 and ignore writes.
 An address that is not listed returns SLVERR, and a read of it gives 0.
 
-==========================  ======  ======  =========================================
-address                     name    access  description
-==========================  ======  ======  =========================================
-``0x000``                   ID      RO      ``0x5053_4501``
-``0x004``                   PARAM   RO      [7:0] ``OFFSETS``, [11:8] engines (4)
-``0x100 + 16p``             PVLO    RW      pattern p value, bytes 0 to 3
-``0x104 + 16p``             PVHI    RW      pattern p value, bytes 4 to 7
-``0x108 + 16p``             PMLO    RW      pattern p mask, bytes 0 to 3
-``0x10C + 16p``             PMHI    RW      pattern p mask, bytes 4 to 7
-``0x140``                   PCOMMIT WO      apply the staged pattern set
-``0x200 + 4i``, i = 0 to 7  TDATA   RW      staged group, entry e is {TDATA[2e+1], TDATA[2e]}
-``0x220``                   TGROUP  RW      [9:0] group index for TCMD
-``0x224``                   TCMD    WO      1: write the staged group to group TGROUP;
-                                            2: read group TGROUP into the staging registers;
-                                            other values: no action
-==========================  ======  ======  =========================================
+==========================  =======  ======  =========================================
+address                     name     access  description
+==========================  =======  ======  =========================================
+``0x000``                   ID       RO      ``0x5053_4501``
+``0x004``                   PARAM    RO      [7:0] ``OFFSETS``, [11:8] engines (4)
+``0x100 + 16p``             PVLO     RW      pattern p value, bytes 0 to 3
+``0x104 + 16p``             PVHI     RW      pattern p value, bytes 4 to 7
+``0x108 + 16p``             PMLO     RW      pattern p mask, bytes 0 to 3
+``0x10C + 16p``             PMHI     RW      pattern p mask, bytes 4 to 7
+``0x140``                   PCOMMIT  WO      apply the staged pattern set
+``0x200 + 4i``, i = 0 to 7  TDATA    RW      staged group, entry e is {TDATA[2e+1], TDATA[2e]}
+``0x220``                   TGROUP   RW      [9:0] group index for TCMD
+``0x224``                   TCMD     WO      1: write the staged group to group TGROUP;
+                                             2: read group TGROUP into the staging registers;
+                                             other values: no action
+==========================  =======  ======  =========================================
 
 Pattern registers are staging copies. A write to PCOMMIT makes the staged
 set the pending set of every engine, and an engine applies its pending set
