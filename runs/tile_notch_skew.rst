@@ -60,5 +60,4 @@ These are with 50 ps of pin skew added to the uncertainty each way (80 ps
 setup, 60 ps hold). Setup keeps over 600 ps, and at FF the shortest
 crossing paths need up to 30 ps more delay, which one delay cell gives. The
 figures rest on the synthesized netlist and are estimates. The script
-fails when the netlist is missing (``NETLIST=/nonexistent``) and when no
-path joins the two clocks.
+failed as it should on a missing netlist (``NETLIST=/nonexistent``).
