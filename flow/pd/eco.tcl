@@ -123,9 +123,9 @@ proc changed_cells {cells} {
 
 # HOLD CELLS ON SETUP PATHS
 # Input paths carry the delay cells that the SDC's 30 ps hold margin asked for, and at SS these can cost more
-# than the setup margin. Such a cell becomes a plain buffer while the hold slack through its output, less its
-# whole delay at FF, stays above the hold margin. Removing the cell would save more, but remove_buffers on a
-# routed net stops the incremental global route (GRT-0703).
+# than the setup margin. Such a cell takes the fastest of a plain buffer and the smaller delay cells that keeps
+# the hold slack through its output above the hold margin, and stays as it was if none does. Removing the cell
+# would save more, but remove_buffers on a routed net stops the incremental global route (GRT-0703).
 proc trim_hold_cells {setup_margin hold_margin buffer_cell} {
   set chains {}
   foreach path [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin -group_path_count 10000 \
@@ -161,14 +161,23 @@ proc trim_hold_cells {setup_margin hold_margin buffer_cell} {
       if {$name ni $remaining} {
         continue
       }
-      set output [get_pins $name/Y]
-      set input [get_pins $name/A]
-      set delay 0.0
-      foreach edge {rise fall} {
-        set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+      set original [get_property [get_cells $name] ref_name]
+      regexp {^HB(\d)xp67_(.*)$} $original -> size suffix
+      set candidates [list $buffer_cell]
+      for {set smaller 1} {$smaller < $size} {incr smaller} {
+        lappend candidates HB${smaller}xp67_$suffix
       }
-      if {[get_property $output slack_min] - $delay >= $hold_margin} {
-        replace_cell $name $buffer_cell
+      set kept {}
+      foreach candidate $candidates {
+        replace_cell $name $candidate
+        if {[get_property [get_pins $name/Y] slack_min] >= $hold_margin} {
+          set kept $candidate
+          break
+        }
+      }
+      if {$kept eq {}} {
+        replace_cell $name $original
+      } else {
         incr swapped
       }
     }
