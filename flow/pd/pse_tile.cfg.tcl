@@ -123,8 +123,11 @@ set htree_site_step 2.0
 set htree_site_clearance 1.0
 set htree_wire_tolerance 10.0
 # The tree builder's clock net repair buffered a 168 um branch net and left
-# the 137 um ones (run topclk-3).
-set htree_max_stage 130.0
+# the 137 um ones (run topclk-3). The branches to E3 and the table climb the
+# channel beside E0, which ends 24 um under the raised table's top, and need
+# a stage of 139 um to reach the channel north of the table (run
+# tile-htree-notch-1).
+set htree_max_stage 140.0
 set htree_start_pitch 2.0
 set htree_start_rise 2.0
 # Delay of a branch for each micron of wire added, at SS, as a first guess for
