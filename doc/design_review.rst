@@ -5,8 +5,9 @@ Each row is a fault found by working a concrete case through the plan, with
 its fix and the testbench run or flow check that must show the fix. The
 first ten rows come from the review of the first plan, rows 11 to 14 from a
 later review and are settled in *Dolly-PSE interface*, rows 15 and 16
-from checking the floorplan of the plan, and rows 17 to 26 from a reading of
-the first full pass (the open list, the run records and the pictures).
+from checking the floorplan of the plan, rows 17 to 26 from a reading of
+the first full pass (the open list, the run records and the pictures), and
+rows 27 to 31 from the review of the notch share and the clock pin skew.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,7 @@ the first full pass (the open list, the run records and the pictures).
      - The tile's box is 146,877 um2 against the goal of 128,000 um2.
      - minor
      - Open. On the table by bit slice the top's floorplan gives 435.89 x
-       311.04 um, 135,578 um2.
+       332.64 um, 144,994 um2, with the notch a quarter of the box (row 27).
      - sign-off goals of ``pse_tile``
    * - 26
      - The committed pictures show the partitions as hatched boxes and the
@@ -247,3 +248,48 @@ the first full pass (the open list, the run records and the pictures).
        stations and both congestion maps are drawn from the build
        (``make pictures-engine pictures-table pictures-tile``).
      - run pictures-5
+   * - 27
+     - The notch took whatever the slots left: 21.3% of the box in the build
+       of record and 23.03% on the table by bit slice, so a cache slice
+       drawn for a quarter of the box does not fit.
+     - serious
+     - E0 and E1 stand on the south strip, and the table with E2 and E3
+       rises until the notch is 25% of the box within half a point, which
+       the floorplan check now holds (*Dolly-PSE specification*,
+       Floorplan).
+     - runs fp-notch-old-1 and tile-fp-notch-1, floorplan check of the tile
+   * - 28
+     - With the table raised, the channel beside E0 ends 24 um under the
+       table's top, and no branch to E3 fits in stages of 130 um.
+     - minor
+     - Stages of up to 140 um. The branches to E3 and the table are less
+       even than the others (stages of about 53, 128 and 139 um), and their
+       taps are judged at the tree and global route stages.
+     - run tile-htree-notch-1, tap-arrival report
+   * - 29
+     - The crossing between ``clk`` and ``s_axil_aclk`` was signed off for no
+       skew between the pins, and a processor tree that brings one pin 30
+       ps late takes 30 ps off the hold of every crossing path in one
+       direction.
+     - serious
+     - The tile tolerates 50 ps each way. The top's constraints add it to
+       the uncertainty between the two clocks in both directions and
+       modes, so hold is repaired and signed off with it.
+     - run cross-skew-1, sign-off slack of ``pse_tile``
+   * - 30
+     - The skew figure stood in the specification alone, without corners,
+       derates or mode, so the processor could not act on it or check it.
+     - serious
+     - The rule is in *Dolly-PSE interface*, Ports, and in the integration
+       note: arrival difference at the pins within 50 ps at SS and FF, in
+       both modes, with the processor's derates on the unshared paths.
+     - none: a rule for the processor
+   * - 31
+     - The hold cost of the skew was estimated with ideal clocks, which
+       leaves out the derate on two trees that share no cell (about 30 ps
+       at FF) and puts the cost at half of what it is.
+     - minor
+     - The estimate is now one or two delay cells an endpoint, 17 to 25
+       um2, 0.7 to 1.0 point of the top's hold-buffer budget (estimate).
+       The routed top's hold and hold-cell share are the measure.
+     - sign-off slack and target check of ``pse_tile``

@@ -234,9 +234,12 @@ only. The two clocks must arrive in phase at the pins, with every second
 ``clk`` edge on an ``s_axil_aclk`` edge, because the crossing between them
 is timed as synchronous paths and has no synchronizer. The processor must
 deliver the two clocks within 50 ps of each other at the pins, in either
-order. The tile's timing and hold repair of the crossing paths take that
-skew (*Dolly-PSE specification*, Clocks and resets), and the processor
-cannot time these paths itself, since they lie inside the tile.
+order, at SS and at FF and in both modes, counting its derates on the
+unshared parts of the two clock paths (*Dolly-PSE interface*, Ports). The
+tile's timing and hold repair of the crossing paths take that skew, and
+the processor cannot time these paths itself, since they lie inside the
+tile and the timing model leaves them out. The processor's clock tree
+report of the two pins' arrivals at SS and FF is the check.
 
 The figures are from the tap-arrival report on the routed top with the
 sign-off SPEF (run htree-report-2), from sign-off (signoff-tile-22) and

@@ -52,7 +52,10 @@ port                      dir  width  clock        description
 ========================  ===  =====  ===========  ==========================================
 
 ``s_axil_aclk`` runs at half the frequency of ``clk`` with its rising edges
-aligned to every second rising edge of ``clk``. The chain count N is
+aligned to every second rising edge of ``clk``. At the pins an
+``s_axil_aclk`` edge may arrive up to 50 ps before or after its ``clk``
+edge, at SS and at FF and in both modes, with the processor's derates on
+the unshared parts of the two clock paths and without jitter. The chain count N is
 ``TILE_CHAINS`` in ``pse_pkg``. In functional mode ``scan_en`` is 0 and
 ``scan_out`` carries no information.
 

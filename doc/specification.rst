@@ -180,24 +180,30 @@ insertion delay.
 
 The tile tolerates up to 50 ps of skew between the ``clk`` and
 ``s_axil_aclk`` pins, in either order, and the processor must deliver the
-two clocks within it. The top's constraints add the 50 ps to the
-uncertainty of every path between the two clocks in both directions, in
-both modes, so these paths are timed with 80 ps for setup and 60 ps for
+two clocks within it. The skew is the arrival of a rising ``s_axil_aclk``
+edge at its pin less that of the aligned ``clk`` edge at its pin, at SS
+and at FF, in both modes, with the processor's derates on the parts of the
+two clock paths that they do not share. Jitter is left out, since the
+tile's own uncertainty covers it. The top's constraints add the 50 ps to
+the uncertainty of every path between the two clocks in both directions,
+in both modes, so these paths are timed with 80 ps for setup and 60 ps for
 hold at every corner, and their hold is repaired with it. We chose the
 figure from the crossing paths of the synthesized top, with ideal clocks
 and no wires (run cross-skew-1):
 
 * There are 126 crossing endpoints, 40 from ``clk`` into ``pse_axil``
-  (read data, response and the core reset state) and 86 from
-  ``s_axil_aclk`` into ``pse_cfg_bridge`` (request, address, data and
-  strobes).
+  (read data, response, handshake and the core reset state) and 86 from
+  ``s_axil_aclk`` into ``pse_cfg_bridge`` (request, address, data, strobes
+  and read data).
 * Setup costs little. A crossing path has one ``clk`` cycle, and the
   slowest one leaves 636 ps at SS with the 80 ps.
-* Hold is the cost. The shortest paths take 38 to 88 ps at FF, so with 60
-  ps of uncertainty each needs up to about 30 ps more. One ``HB3xp67`` or
-  ``HB4xp67`` (29 to 41 ps at FF, 0.09 to 0.10 um2) covers that, about 13
-  um2 over all endpoints, or half a point of the top's hold-buffer budget
-  (estimate).
+* Hold is the cost. The two trees start at different pins and share no
+  cell, so the derate acts on both insertion delays, about 30 ps at FF
+  with or without the skew. The skew then asks up to 50 ps more of every
+  crossing path, which is one or two ``HB4xp67`` (38 ps at FF, 0.102 um2)
+  an endpoint, about 17 to 25 um2 in all, or 0.7 to 1.0 point of the top's
+  hold-buffer budget against the top's 2,398 um2 of cells in the build of
+  record (estimate).
 * The pins are about 250 um apart along the edges (``clk`` at x = 218 um on
   the south edge, ``s_axil_aclk`` at y = 35 um on the west edge), and 50 ps
   is two and a half times the spread that the tile allows between its own
@@ -268,34 +274,36 @@ table, a channel and E2 or E3 (12 + 126 + 12 + 143 = 293 um), and E3 ends
 at x = 170 um, clear of the notch. The top's 1,320 um2 of cells (planned)
 fit easily in the south strip, the west region and the channels.
 
-The notch is a quarter of the bounding box, within half a point (24.5% to
-25.5%). The outline follows from the partitions' outlines. E0 and E1 stand
-on the south strip with the notch over them, and the table with E2 and E3
-rises by the least multiple of 2.16 um that gives the notch its share,
-which deepens the strip under the table by as much. With the engine at
-94.608 x 136.08 um and the table at 208.224 x 138.24 um, the box is 435.888
-x 332.64 um (144,994 um2) and the notch 212.544 x 170.64 um (25.01%), with
-the table 21.6 um up (run tile-fp-notch-1). The notch holds the planned
-190 x 155 um slot.
-
 The box stays at 360 um only if the engine's placed area comes out below
 about 4,770 um2 (0.076 um2 per cell), because E0 and E1 then get 63 um each.
 The first synthesis decides between the two.
 
+The notch is a quarter of the bounding box, within half a point (24.5% to
+25.5%). The built outline follows from the partitions' outlines. E0 and E1
+stand on the south strip with the notch over them, and the table with E2
+and E3 rises by the least multiple of 2.16 um that gives the notch its
+share, which deepens the strip under the table by as much. With the engine
+at 94.608 x 136.08 um and the table at 208.224 x 138.24 um, the box is
+435.888 x 332.64 um (144,994 um2) and the notch 212.544 x 170.64 um
+(25.01%), from x = 223.344 um and y = 162.0 um to the die's north-east
+corner, with the table 21.6 um up (run tile-fp-notch-1). A cache slice
+drawn for the planned 190 x 155 um slot fits in it when it is placed at
+that corner, not at the planned notch corner (190, 155).
+
 ::
 
-    y=310  +-------------------------+
-           |     E2     |     E3     |        notch 190 x 155
-           |            |            |        (cache slice, no pins)
-           |            |            |
-    y=155  |            |            +--------------------------------+
-           +-------------------------+---+    |     E0     |    E1     |
-           | W |  table, SRAM row        |    |            |           |
-           |   |  along the north side   |    |            |           |
-     y=12  +---+-------------------------+----+------------+-----------+
-           |  south strip: ingress, dispatch, collect, stations        |
-      y=0  +-------------------------------+---------------------------+
-           x=0                         clk, x=190                  x=380
+    y=332.6 +-------------------------+
+            |     E2     |     E3     |       notch 212.5 x 170.6
+            |            |            |       (cache slice, no pins)
+    y=194.4 +-------------------------+
+            | W |  table, SRAM row    |
+            |   |  along the north    +----------------------------------+ y=162.0
+            |   |  side               |   |      E0     |      E1       |
+     y=45.4 |   +---------------------+   |             |               |
+            |  south strip under the      +-------------+---------------+ y=23.8
+            |  table, 43.2 um              south strip under E0 and E1   |
+       y=0  +---------------------------------+--------------------------+
+            x=0                          clk, x=218                  x=435.9
 
 Placement rules:
 
@@ -333,7 +341,9 @@ um wide, 0.072 um spacing), from the ``clk`` pin at the centre of the south
 edge to one tap at each of the five partition clock pins. The root net,
 which joins the buffers beside the pin, keeps the default rule. All branches are matched to the
 longest, which goes to E2 and is about 290 um with the engines' clock pins
-at the middle of their south edges (planned). The branches to
+at the middle of their south edges (planned). On the built outline the branches
+take 130.7 um of M6 and 189.0 um of M7 each, and E2's 140.3 um of M6 (run
+tile-htree-notch-1, estimate). The branches to
 E2 and E3 keep west of the notch. The table's clock pin is on its north
 edge, over the pin channel nearest its middle, so its tap hangs on the
 split that feeds E2 and E3, in the channel between them and the table.
@@ -462,12 +472,12 @@ figure                                 planned                   measured
 cells (top, engine, table, tile)       12,000, 22,000, 18,000,   open
                                        118,000
 ``OFFSETS``                            16                        open
-tile box and notch                     380 x 310 um,             open
-                                       190 x 155 um
+tile box and notch                     380 x 310 um,             435.888 x 332.64 um,
+                                       190 x 155 um              212.544 x 170.64 um
 engine and table outlines              73 x 143 um,              open
                                        198 x 126 um
 partition utilization                  53%                       open
-longest H-tree branch                  290 um                    open
+longest H-tree branch                  290 um                    329.3 um (estimate)
 insertion delay                        at most 600 ps            open
 SRAM clock offset at FF and SS         45 ps, 80 ps              open
 macro power                            28 mW                     open
