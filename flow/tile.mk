@@ -1,5 +1,5 @@
 # Runs repeat exactly only at one thread count, so it is pinned here.
-TILE_THREADS ?= 6
+TILE_THREADS ?= 10
 BUILD ?= build
 TILE_BUILD := $(BUILD)/pse_tile
 
