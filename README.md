@@ -31,6 +31,15 @@ passes its routing, LVS and timing checks, with setup +6.3 ps and hold
 it stay open (run signoff-tile-22). The top's mutants now meet their bar at
 26 of 30 (run mutants-tile-1).
 
+The notch is now a quarter of the box, and the crossing between `clk` and
+`s_axil_aclk` is timed with up to 50 ps of skew between the two pins in
+either direction ("Notch share and clock pin skew", c688532). The top of
+record predates both: its notch is 21.3% of the box and it was signed off
+with no skew between the pins. On the new outline only the floorplan stage
+and a trial to global route on the partitions' placed views have been run
+(runs tile-fp-notch-1 and tile-htree-notch-1), so both stay on the open
+list until a top is built and signed off on it.
+
 The flow has moved on from the build of record, which was made with the
 flow of 025c987 and ce711a2 (partitions) and 06a15f0 (top), and no level
 has been built end to end with the flow as committed. The table's SRAM row
@@ -75,7 +84,9 @@ gives each target against the latest measured figure.
 | detailed route markers | none | engine 2 at one SRAM pin (open), table 0 after its ECO round, top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2 |
 | static IR drop | 0.5% in a partition, 2.0% at the top, 2.5% in all | engine 0.26% on VDD and 0.30% on VSS; table 0.46% and 0.58% at its clock buffers (open); top by `make check-ir-tile` on the routed top with its own cells: VDD 1.81% at E1, 2.07% with E1's own drop, VSS 2.94% at the top's cells in the stacked channel, where the grid stage removed 13 ground vias (open; 1.81% in a probe with the M6 straps 1.08 um higher, which the flow now sets), 1.86% in all through the table; sign-off's own figure 4.62% and 5.27% (`tool:`) (estimate) | engine-ir-1, table-ir-1, ir-tile-12, ir-grid-m6up, retry-1 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| die area | box at most 128,000 um2 | 146,877 um2 (435.89 x 336.96 um, open); 135,578 um2 from the top's floorplan stage on the new table's abstract (not built) | tile-keepout-2, tile-fp-slices-1 |
+| notch | a quarter of the box, within half a point | 21.3% on the routed top (212.54 x 146.88 um, open); 25.01% from the flow's floorplan stage (212.54 x 170.64 um of 435.89 x 332.64 um, not built) | tile-keepout-2, tile-fp-notch-1 |
+| skew between the clock pins | `clk` to `s_axil_aclk` within 50 ps either way, hold met | the routed top was signed off at 0 ps (open); the flow's constraints carry 50 ps each way, and the synthesized top's 126 crossing endpoints keep over 600 ps of setup with it (estimate, not built) | signoff-tile-22, cross-skew-1 |
+| die area | box at most 128,000 um2 | 146,877 um2 (435.89 x 336.96 um, open); 144,994 um2 from the flow's floorplan stage with the notch a quarter of the box (not built) | tile-keepout-2, tile-fp-notch-1 |
 | sign-off | SIGNOFF PASS at every level | engine OPEN with 23 checks passing, table OPEN with 23, top OPEN with 23 | signoff-engine-12, signoff-table-18, signoff-tile-22 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
@@ -88,17 +99,25 @@ coverage, mutants and early constraints at every level) pass.
 The RTL is frozen at commit 8169fc3. Coverage is 100% of lines and
 branches at every level. The engine's outline is 94.608 x 136.08 um and
 the table's 208.224 x 164.16 um. At 53% in every region the tile would
-need a box of about 344 x 296 um with a notch of a quarter of it. It is
-built as 435.89 x 336.96 um with a notch of 212.54 x 146.88 um, for the
-reasons in "RTL freeze". The flow now gives the table 208.224 x 138.24 um,
-and the top's floorplan stage on it a box of 435.89 x 311.04 um (run
-tile-fp-slices-1). From here an RTL change needs a reason from a report, a
+need a box of about 344 x 296 um with a notch of a quarter of it. The top
+of record is built as 435.89 x 336.96 um with a notch of 212.54 x 146.88
+um, for the reasons in "RTL freeze". The flow now gives the table 208.224 x
+138.24 um, and the top's floorplan stage on it a box of 435.89 x 332.64 um
+with a notch of 212.54 x 170.64 um, a quarter of the box (run
+tile-fp-notch-1). From here an RTL change needs a reason from a report, a
 review finding or a failing test.
 
 ## What is open
 
 Misses stand in `signoff/pending` with their figures. The main ones are:
 
+- the notch and the skew between the clock pins: the top of record has a
+  notch of 21.3% of its box and was signed off with no skew between `clk`
+  and `s_axil_aclk`; the flow now gives a notch of 25.01% and times the
+  crossing with 50 ps each way, but no top has been built on it (runs
+  tile-fp-notch-1, tile-htree-notch-1 and cross-skew-1). The new outline
+  raises the table, so the H-tree's branches to E3 and the table need
+  stages of 139 um, less even than the others;
 - static IR drop at the top: `make check-ir-tile` passes VDD at 2.07% in
   all and fails VSS at 2.94% in the stacked channel between the table and
   E3, where the grid stage removed 13 M5 to M6 ground vias beside the
