@@ -2,18 +2,18 @@ name,figure,value
 pse_engine,bench_cycles,53868
 pse_engine,bench_cycles_per_packet,64
 pse_engine,bench_ingress_gbps,256
-pse_engine,cell_area_um2,3842.34
+pse_engine,cell_area_um2,3725.45
 pse_engine,core_area_um2,12380.6
 pse_engine,die_area_um2,12874.3
 pse_engine,excepted_endpoints,0
 pse_engine,exceptions,1
-pse_engine,hold_slack_ns,0.009413
+pse_engine,hold_slack_ns,0.01001
 pse_engine,period_ns,1
-pse_engine,power_mw,13.4308
-pse_engine,setup_slack_ns,0.01031
+pse_engine,power_mw,13.4162
+pse_engine,setup_slack_ns,0.009646
 pse_engine,synth_cells,25067
 pse_engine,timed_endpoints,15482
-pse_engine,wire_length_um,315470
+pse_engine,wire_length_um,315068
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256
