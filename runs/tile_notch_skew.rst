@@ -61,3 +61,27 @@ setup, 60 ps hold). Setup keeps over 600 ps, and at FF the shortest
 crossing paths need up to 30 ps more delay, which one delay cell gives. The
 figures rest on the synthesized netlist and are estimates. The script
 failed as it should on a missing netlist (``NETLIST=/nonexistent``).
+
+Trial on the rebuilt engine
+---------------------------
+
+The top was run through its repair at global route on the new outline
+with the rebuilt engine's final views and views of the table written from
+its tree stage (run tile-notch-trial-1), since the table's ECO round had
+not ended. The table's views rest on placement parasitics, so every figure
+here is an estimate.
+
+====================================  ==================================
+figure                                trial on the new outline
+====================================  ==================================
+taps at the tree stage, SS            190.3 to 200.3 ps (10.0 ps apart)
+hold before repair                    -183.5 ps, crossing -84 ps
+repair round 2, setup and hold        -37.6 ps, +7.3 ps
+crossing hold at FF after repair      +10.6 ps and +10.9 ps
+hold cells added by the repair        1,869
+====================================  ==================================
+
+The crossing meets hold with the 50 ps of pin skew on global-route
+parasitics. The stage's last report printed a setup slack of -92.1 ps
+against the -37.6 ps of its second round, which was not traced. The route,
+the ECO round and sign-off were not run on the new outline.

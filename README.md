@@ -40,6 +40,13 @@ and a trial to global route on the partitions' placed views have been run
 (runs tile-fp-notch-1 and tile-htree-notch-1), so both stay on the open
 list until a top is built and signed off on it.
 
+The engine was rebuilt from a clean build folder with the committed flow
+(run engine-s16-1). It routes with no marker and reads setup +9.6 ps and
+hold +10.0 ps, with 6.93% hold cells, and ends SIGNOFF OPEN with 27 checks
+passing and only its slew on 60 pins open (run signoff-engine-s16-2). The
+table was rebuilt alongside it and was in its ECO round when this was
+written (run table-s16-1).
+
 The flow has moved on from the build of record, which was made with the
 flow of 025c987 and ce711a2 (partitions) and 06a15f0 (top), and no level
 has been built end to end with the flow as committed. The table's SRAM row
@@ -66,28 +73,28 @@ gives each target against the latest measured figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
-| core clock, routed at SS | 1.0 GHz | engine +10.3 ps; table -170.9 ps on req_valid[3] and -176.7 ps on 55 of its E2 and E3 returns; top +6.3 ps; flat timing -21.0 ps from E0's cfg_wdata_q[28] to scan_out[16], while the table's ports that miss their budgets meet flat by +117.7 ps and more | runs signoff-engine-12, signoff-table-18, signoff-tile-22, flat-final-10 |
-| hold at SS and FF | met | engine +9.4 ps at FF; table +9.2 ps; top +9.9 ps; flat timing +9.2 ps at FF | same runs |
+| core clock, routed at SS | 1.0 GHz | engine +9.6 ps (rebuilt; +10.3 ps in the engine that the top of record uses); table -170.9 ps on req_valid[3] and -176.7 ps on 55 of its E2 and E3 returns; top +6.3 ps; flat timing -21.0 ps from E0's cfg_wdata_q[28] to scan_out[16], while the table's ports that miss their budgets meet flat by +117.7 ps and more | runs signoff-engine-12, signoff-table-18, signoff-tile-22, flat-final-10, engine-s16-1, signoff-engine-s16-2 |
+| hold at SS and FF | met | engine +10.0 ps at FF (rebuilt); table +9.2 ps; top +9.9 ps; flat timing +9.2 ps at FF | same runs, engine-s16-1, signoff-engine-s16-2 |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | "Trial synthesis" |
-| utilization per partition | 53%, counted as met from 50% | engine 56.54% routed (open row), table 41.06% (planned 39.8%, open row); the flow's table by bit slice 48.19% at global route | check-targets-engine-5, check-targets-table-5 on the final databases, table-slices-3 |
+| utilization per partition | 53%, counted as met from 50% | engine 55.60% routed, rebuilt (open row; 56.54% before), table 41.06% (planned 39.8%, open row); the flow's table by bit slice 48.19% at global route | check-targets-engine-5, check-targets-table-5 on the final databases, table-slices-3, engine-s16-1, signoff-engine-s16-2 |
 | plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-9 |
-| SLVT share | at most 25% of cells | engine 5.50%, table 9.48%, top 7.95% routed | check-targets-engine-5, check-targets-table-5, check-targets-tile-9 |
-| hold buffers | under 10% of cell area | engine 9.79%, table 5.25%, top 9.93% routed; 9.28% over the whole tile; an engine trial with its chains stitched gate by gate 6.34% at global route | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, enghold-route-1 |
-| SRAM clock lead at FF | at least 45 ps | engine 46.3 and 49.7 ps on its extracted route; table 65.1 to 86.7 ps (120.0 to 144.7 ps at SS) | engine-sizing-2, table-hold-loads-1 |
+| SLVT share | at most 25% of cells | engine 5.72% rebuilt (5.50% before), table 9.48%, top 7.95% routed | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, engine-s16-1, signoff-engine-s16-2 |
+| hold buffers | under 10% of cell area | engine 6.93% rebuilt (9.79% before), table 5.25%, top 9.93% routed; 9.28% over the whole tile; an engine trial with its chains stitched gate by gate 6.34% at global route | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, enghold-route-1, engine-s16-1, signoff-engine-s16-2 |
+| SRAM clock lead at FF | at least 45 ps | engine 49.2 and 53.7 ps, rebuilt; table 65.1 to 86.7 ps (120.0 to 144.7 ps at SS) | engine-sizing-2, table-hold-loads-1, engine-s16-1, signoff-engine-s16-2 |
 | partition insertion delay | table matched to engine | flops 355.4 ps in the engine and 351.6 ps in the table at SS, 184.8 and 192.5 ps at FF, mean on their extracted routes: 3.8 and 7.7 ps apart, inside the taps' 20 ps | engine-sizing-2, table-hold-loads-1 |
 | H-tree tap arrivals | within 20 ps | 11.8 ps at SS and 26.3 ps at FF on the routed top (open): E0 earliest at FF (121.4 ps against E2's 147.7 ps); 14.7 and 27.9 ps in flat timing with the partitions' own parasitics | check-targets-tile-9, htree-report-2, flat-probe-3 |
 | insertion delay, flop skew | 600 ps, 100 ps | latest flop 635.8 ps at SS, skew 140.8 ps at SS and 125.9 ps at FF (open), of which 70.8 ps at SS comes from the partitions' own trees; with matched branches 555.2 ps and 94.1 and 66.7 ps on a trial's global route (estimate) | check-targets-tile-9, flat-final-10, clock-budget-1, topclk-7 |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | "Scan chain stitching" |
 | global route overflow | none | engine 0, table 0, top 0 | engine-sizing-1, table-sizing-1, tile-keepout-2 |
-| detailed route markers | none | engine 2 at one SRAM pin (open), table 0 after its ECO round, top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2 |
-| static IR drop | 0.5% in a partition, 2.0% at the top, 2.5% in all | engine 0.26% on VDD and 0.30% on VSS; table 0.46% and 0.58% at its clock buffers (open); top by `make check-ir-tile` on the routed top with its own cells: VDD 1.81% at E1, 2.07% with E1's own drop, VSS 2.94% at the top's cells in the stacked channel, where the grid stage removed 13 ground vias (open; 1.81% in a probe with the M6 straps 1.08 um higher, which the flow now sets), 1.86% in all through the table; sign-off's own figure 4.62% and 5.27% (`tool:`) (estimate) | engine-ir-1, table-ir-1, ir-tile-12, ir-grid-m6up, retry-1 |
+| detailed route markers | none | engine 0, rebuilt (2 at one SRAM pin before), table 0 after its ECO round, top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2, engine-s16-1, signoff-engine-s16-2 |
+| static IR drop | 0.5% in a partition, 2.0% at the top, 2.5% in all | engine 0.27% on VDD and 0.31% on VSS, rebuilt; table 0.46% and 0.58% at its clock buffers (open); top by `make check-ir-tile` on the routed top with its own cells: VDD 1.81% at E1, 2.07% with E1's own drop, VSS 2.94% at the top's cells in the stacked channel, where the grid stage removed 13 ground vias (open; 1.81% in a probe with the M6 straps 1.08 um higher, which the flow now sets), 1.86% in all through the table; sign-off's own figure 4.62% and 5.27% (`tool:`) (estimate) | engine-ir-1, table-ir-1, ir-tile-12, ir-grid-m6up, retry-1, engine-s16-1, signoff-engine-s16-2 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
 | notch | a quarter of the box, within half a point | 21.3% on the routed top (212.54 x 146.88 um, open); 25.01% from the flow's floorplan stage (212.54 x 170.64 um of 435.89 x 332.64 um, not built) | tile-keepout-2, tile-fp-notch-1 |
 | skew between the clock pins | `clk` to `s_axil_aclk` within 50 ps either way, hold met | the routed top was signed off at 0 ps (open); the flow's constraints carry 50 ps each way, and the synthesized top's 126 crossing endpoints keep over 600 ps of setup with it (estimate, not built) | signoff-tile-22, cross-skew-1 |
 | die area | box at most 128,000 um2 | 146,877 um2 (435.89 x 336.96 um, open); 144,994 um2 from the flow's floorplan stage with the notch a quarter of the box (not built) | tile-keepout-2, tile-fp-notch-1 |
-| sign-off | SIGNOFF PASS at every level | engine OPEN with 23 checks passing, table OPEN with 23, top OPEN with 23 | signoff-engine-12, signoff-table-18, signoff-tile-22 |
+| sign-off | SIGNOFF PASS at every level | engine OPEN with 27 checks passing, rebuilt (slew open), table OPEN with 23, top OPEN with 23 | signoff-engine-12, signoff-table-18, signoff-tile-22, engine-s16-1, signoff-engine-s16-2 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
 timing views are estimates, and so is every timing figure here, since both
