@@ -35,17 +35,21 @@ The notch is now a quarter of the box, and the crossing between `clk` and
 `s_axil_aclk` is timed with up to 50 ps of skew between the two pins in
 either direction ("Notch share and clock pin skew", c688532). The top of
 record predates both: its notch is 21.3% of the box and it was signed off
-with no skew between the pins. On the new outline only the floorplan stage
-and a trial to global route on the partitions' placed views have been run
-(runs tile-fp-notch-1 and tile-htree-notch-1), so both stay on the open
-list until a top is built and signed off on it.
+with no skew between the pins. On the new outline the top has been run
+only through its repair at global route, on the rebuilt engine's final
+views and the table's views from its tree stage: the taps came 10.0 ps
+apart at SS and the crossing met hold at FF by +10.6 ps with the 50 ps of
+skew, with setup at -37.6 ps (run tile-notch-trial-1, estimate). Both
+stay on the open list until a top is built and signed off on it.
 
 The engine was rebuilt from a clean build folder with the committed flow
 (run engine-s16-1). It routes with no marker and reads setup +9.6 ps and
 hold +10.0 ps, with 6.93% hold cells, and ends SIGNOFF OPEN with 27 checks
 passing and only its slew on 60 pins open (run signoff-engine-s16-2). The
-table was rebuilt alongside it and was in its ECO round when this was
-written (run table-s16-1).
+table was rebuilt alongside it and reached its second ECO round (after
+the first, setup -26.8 ps, hold -11.5 ps and 6 markers), but was not
+finished or signed off (run table-s16-1). The top of record and the
+table's figures below are from the build of record.
 
 The flow has moved on from the build of record, which was made with the
 flow of 025c987 and ce711a2 (partitions) and 06a15f0 (top), and no level
