@@ -173,7 +173,7 @@ is given as `PICTURE_RUN_pse_engine`, `PICTURE_RUN_pse_table` and
 
 | picture | run |
 |---|---|
-| [engine placement by unit](runs/img/pse_engine_units.png) | engine-sizing-2 |
+| [engine placement by unit](runs/img/pse_engine_units.png) | engine-s16-1 |
 | [table placement by unit](runs/img/pse_table_units.png) | table-hold-loads-2 |
 | [table return nets by engine](runs/img/pse_table_returns.png) | table-hold-loads-2 |
 | [table congestion](runs/img/pse_table_congestion.png) | table-hold-loads-2 |
