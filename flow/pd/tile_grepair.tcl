@@ -30,7 +30,18 @@ set repair_rounds 2
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
-    repair_design -slew_margin $repair_slew_margin
+    # repair_design legalizes its buffers with the placer's default reach (500
+    # sites, 100 rows). Buffers that it puts on long wires over the table or
+    # in a channel can lie farther from a free row, and it stopped on 13 of
+    # them (DPL-0036, run tile-s17-1). Its buffers then stay where it put
+    # them, and the legalization of the round below, with the stage's reach,
+    # places them.
+    if {[catch {repair_design -slew_margin $repair_slew_margin} message]} {
+      if {![string match *DPL-0036* $message]} {
+        error $message
+      }
+      puts "repair_design: $message, its buffers are legalized with the round"
+    }
   }
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -max_passes 10
   # The delay cells that the platform bars are freed for hold repair alone.
