@@ -171,6 +171,16 @@ $(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_rout
 	$(PD_TCL) flow/pd/eco.tcl $(PD_CHECK)
 	grep '^eco ' $(PD_LOG)
 
+# MARKERS
+# The nets of the markers that the ECO round leaves are routed again alone. The stage stands outside the build:
+# on the table it has not yet cleared the shorts that it is for (runs table-markers-1 to table-markers-4), and no
+# finish stage reads it.
+$(PD_LEVELS:%=$(BUILD)/%/5_3_markers.odb): LEVEL = $*
+$(PD_LEVELS:%=$(BUILD)/%/5_3_markers.odb): $(BUILD)/%/5_3_markers.odb: $(BUILD)/%/5_2_eco.odb flow/pd/markers.tcl \
+  flow/pd/sram_access.tcl flow/pd/%.cfg.tcl $(PD_COMMON)
+	$(PD_TCL) flow/pd/markers.tcl $(PD_CHECK)
+	grep '^markers' $(PD_LOG)
+
 # FINISH
 # Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS, from the ECO round of each level.
 FINISH_STAGE_pse_engine = 5_2_eco
@@ -243,7 +253,7 @@ pictures-table: runs/img/pse_table_units.png runs/img/pse_table_returns.png runs
 
 # BACK-END TARGETS
 .PHONY: cts-engine route-engine eco-engine final-engine gds-engine final-views-engine backend-engine
-.PHONY: cts-table route-table eco-table final-table gds-table final-views-table backend-table
+.PHONY: cts-table route-table eco-table markers-table final-table gds-table final-views-table backend-table
 
 cts-engine: $(BUILD)/pse_engine/4_cts.odb
 route-engine: $(BUILD)/pse_engine/5_route.odb
@@ -256,6 +266,7 @@ backend-engine: gds-engine final-views-engine runs/img/pse_engine_route.png pict
 cts-table: $(BUILD)/pse_table/4_cts.odb
 route-table: $(BUILD)/pse_table/5_route.odb
 eco-table: $(BUILD)/pse_table/5_2_eco.odb
+markers-table: $(BUILD)/pse_table/5_3_markers.odb
 final-table: $(BUILD)/pse_table/6_final.odb
 gds-table: $(BUILD)/pse_table/6_final.gds
 final-views-table: $(foreach corner,SS TT FF,$(BUILD)/pse_table/6_final_$(corner).lib)

@@ -113,6 +113,14 @@ set eco_hold_to_loads 20
 set eco_rounds 2
 set eco_defer_hold 1
 
+# MARKERS
+# The markers stage lays a V4 obstruction over every SRAM, where three nets of the ECO round ran on M5 over a
+# macro and dropped vias into its M4 obstruction (runs table-markers-1 and table-markers-2), which alone left them
+# there (run table-markers-3).
+set markers_sram_cut_keepout 1
+# Each net within 3 um of a marked net's M5 run over an SRAM is routed again with it (run table-markers-4).
+set markers_neighbour_reach 3.0
+
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
 # no rows, and legalization takes those buffers to the row segments in the pin channels or below the SRAMs. BUFx24
