@@ -83,5 +83,69 @@ hold cells added by the repair        1,869
 
 The crossing meets hold with the 50 ps of pin skew on global-route
 parasitics. The stage's last report printed a setup slack of -92.1 ps
-against the -37.6 ps of its second round, which was not traced. The route,
-the ECO round and sign-off were not run on the new outline.
+against the -37.6 ps of its second round. Its log shows why: the stage
+restores the H-tree's own routes after the repair, the restore failed on
+``clk_htree_north_2`` (GRT-0263, ``leaf_pad_north_8/A`` not covered, since
+legalization had moved that pad), and the timer then had no route to that
+pin (EST-0026). The report therefore reads the clock of the registers
+behind that pad, the collector slots of E2 and E3, about 190 ps early
+(219.9 ps against 410.9 ps at SS). This was read from the log and not
+probed. The database keeps the repair's own guides for that net, which the
+detailed route reads.
+
+Top on the partitions' final views
+----------------------------------
+
+The top was then built with ``make gds-tile`` (10 threads) on the rebuilt
+engine's final views and the table's final views from its second ECO round
+(runs tile-s17-1 and tile-s17-2). The notch was 25.01% of the box, as in
+the floorplan trial.
+
+====================================  ==================================
+figure                                tile-s17-1 and tile-s17-2
+====================================  ==================================
+taps at the tree stage, SS            190.0 to 200.3 ps (10.3 ps apart)
+tree stage setup and hold             -77.6 ps, -148.8 ps
+global route                          33 extra iterations, 0 overflow
+wire at global route                  720,430 um (604,290 in the trial)
+global route setup and hold           +192.8 ps, -183.5 ps
+repair round 1, setup and hold        -318.9 ps, -27.4 ps
+repair round 2, setup and hold        -2186.8 ps, +9.8 ps
+hold cells added by the repair        2,744
+stage's last report, setup and hold   -97.0 ps, -121.1 ps
+====================================  ==================================
+
+The final abstracts block M1 to M5 over both partitions, where the
+trial's table view from the tree stage blocked nothing, so the top's
+routes have only M6 and M7 over the partitions: the global router had
+815,773 tracks' worth of M2 against 1,089,183, needed 33 overflow
+iterations (about 70 minutes) and laid 19% more wire. On those routes
+``repair_design`` put 13 BUFx12f buffers over the table and in channels,
+beyond the placer's default reach, and stopped (DPL-0036). The stage now
+lets the round's own legalization place them (4163f1b). Round 2's setup
+of -2186.8 ps followed a repair that removed 65 buffers and ended on
+``u_engine2/pkt_data[229]``; it was not traced. The last report's -97.0
+and -121.1 ps come from the same failed restore of ``clk_htree_north_2``
+as in the trial.
+
+The congestion picture of the global route (``runs/img/pse_tile_congestion.png``,
+run tile-s17-1) shows the stacked channel between the table and E2 and E3
+and the channel between the table and E0 at 90 to 100% of their tracks
+along most of their length, with the routes of the south strip.
+
+The tree stage gave no pads to the gates of E2's two collector slots and
+E3's second, whose registers already arrive at a mean of 600 to 609 ps
+(up to 677 ps) against the leaf target of 516 ps, so their scan hops carry
+the largest hold misses before the repair.
+
+A probe on the repaired database, with placement parasitics and the top's
+constraints (run cross-skew-s17-2, a scratch script, estimate), reads the
+crossing's hold at FF with the 60 ps of hold uncertainty at +5.0 ps from
+``clk`` to ``s_axil_aclk`` (41 endpoints) and +11.9 ps the other way (87
+endpoints), and its setup at +93.0 ps or more at SS.
+
+The detailed route was stopped in its first pass (30%, 19,341 markers
+after about 25 minutes beside the table's markers stage), since with the
+ECO round and sign-off still to run the top could not be finished in the
+session. No top on the new outline has been routed or signed off, so the
+crossing has not been timed with the 50 ps on a routed top.

@@ -14,61 +14,37 @@ The tile is a top (`pse_tile`) with two hardened partition types: the engine
 (`pse_table`, eight 256x128 SRAMs). The outline is an L with a notch at the
 north-east corner for the cluster's cache slice.
 
-The design is **not signed off**. Every level is routed to GDS and has a
-whole sign-off run on record, and the RTL is frozen ("RTL freeze"). The
-partitions were last built from a clean build folder with the ECO rounds'
-driver sizing ("Every level rebuilt with driver sizing and the new feed
-points"), and the table was then finished from an ECO round that moves its
-new hold cells beside their loads. The top was built again on them with its
-ECO route in sessions of its own, clear of the H-tree's wide wires ("The
-top's ECO route in sessions of its own, beside the H-tree's wide wires",
-run tile-keepout-2). All three levels end SIGNOFF OPEN. The engine reads
-setup +10.3 ps with 90 slew pins open (run signoff-engine-12). The table
-reads -170.9 ps on an input and -176.7 ps on the returns of E2 and E3,
-whose wires run down the pin channels on M3 (run signoff-table-18). The top
-passes its routing, LVS and timing checks, with setup +6.3 ps and hold
-+9.9 ps; its clock targets, slew on 2 pins and IR drop as the command draws
-it stay open (run signoff-tile-22). The top's mutants now meet their bar at
-26 of 30 (run mutants-tile-1).
+The design is **not signed off**. The RTL is frozen ("RTL freeze"). Each
+level has a whole sign-off run on record, and each ended SIGNOFF OPEN: the
+engine, rebuilt from a clean build folder with the committed flow, with 27
+checks passing and only slew open (run signoff-engine-s16-2); the table of
+record with 23 (run signoff-table-18); and the top of record with 23,
+passing its routing, LVS and timing checks (run signoff-tile-22).
 
-The notch is now a quarter of the box, and the crossing between `clk` and
-`s_axil_aclk` is timed with up to 50 ps of skew between the two pins in
-either direction ("Notch share and clock pin skew", c688532). The top of
-record predates both: its notch is 21.3% of the box and it was signed off
-with no skew between the pins. On the new outline the top has been run
-only through its repair at global route, on the rebuilt engine's final
-views and the table's views from its tree stage: the taps came 10.0 ps
-apart at SS and the crossing met hold at FF by +10.6 ps with the 50 ps of
-skew, with setup at -37.6 ps (run tile-notch-trial-1, estimate). Both
-stay on the open list until a top is built and signed off on it.
+The flow gives the tile its required outline, with the notch a quarter of
+the box (25.01%), and times the crossing between `clk` and `s_axil_aclk`
+with up to 50 ps of skew between the two pins in either direction ("Notch
+share and clock pin skew"). The top of record predates both: its notch is
+21.3% of its box, and it was signed off with no skew between the pins. A
+top on the new outline, with the rebuilt partitions' final views, has been
+built through its repair at global route and not routed (runs tile-s17-1
+and tile-s17-2), so both items stay open.
 
-The engine was rebuilt from a clean build folder with the committed flow
-(run engine-s16-1). It routes with no marker and reads setup +9.6 ps and
-hold +10.0 ps, with 6.93% hold cells, and ends SIGNOFF OPEN with 27 checks
-passing and only its slew on 60 pins open (run signoff-engine-s16-2). The
-table was rebuilt alongside it and reached its second ECO round (after
-the first, setup -26.8 ps, hold -11.5 ps and 6 markers), but was not
-finished or signed off (run table-s16-1). The top of record and the
-table's figures below are from the build of record.
+The table was rebuilt by bit slice from a clean build folder beside the
+engine (runs table-s16-1 and table-s16-2): 208.224 x 138.24 um, 47.99%
+utilization, no global-route overflow, and after its second ECO round
+setup +3.1 ps at SS and hold +10.0 ps at FF on its own extraction, with
+784 hold cells (3.72% of its cell area). Its route left 6 M4 shorts on
+three nets, each an M5 run over an SRAM beside its pin edge that drops a
+via into the macro's M4 obstruction. A stage that routes those nets again
+(`make markers-table`, not part of the build) did not clear them in four
+forms (runs table-markers-1 to table-markers-4), so the rebuilt table has
+not been signed off, and the table of record stands.
 
-The flow has moved on from the build of record, which was made with the
-flow of 025c987 and ce711a2 (partitions) and 06a15f0 (top), and no level
-has been built end to end with the flow as committed. The table's SRAM row
-now stands by bit slice, and its global route keeps M5 open over the SRAMs
-("Table by bit slice"). A build of that floorplan (run table-slices-3, flow
-of 1b31da5, before the SRAM LEF copy and the new chain order) places 48.19%
-at 208.224 x 138.24 um, routes globally with no overflow, and its returns
-to E2 and E3 meet at global route. Its detailed route ended with 5 markers
-at SRAM edges, and its ECO rounds and sign-off were not run. The
-engine's chains are now stitched gate by gate, which took a trial engine
-from 3,546 to 2,297 hold cells at global route ("Engine hold cells and the
-chain order"). The SRAM pins' M4.S.2 markers are fixed in the flow and
-cleared on cases at every level ("M4.S.2 at the SRAM pins"). The top's
-H-tree now gives every partition a branch with the same cells and wire,
-which a trial on the placement of record judged at global route only (run
-topclk-7, "Top clock: matched H-tree branches and the clock budget"). No
-top has been built on the new table or with the new tree. The table below
-gives each target against the latest measured figure.
+The top of record was built with the flow of 06a15f0 on partitions of the
+flow of 025c987 and ce711a2, and the figures below name the run that made
+each. The table below gives each target against the latest measured
+figure.
 
 ![H-tree and stations on the routed top, run tile-keepout-2](runs/img/pse_tile_clock.png)
 
@@ -77,27 +53,27 @@ gives each target against the latest measured figure.
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed at SS | 1.0 GHz, WNS no worse than -50 ps | engine +124 ps, table 0 ps, top +5.6 ps | runs pd-engine-density45, pd-table-groute, tile-place-10 |
-| core clock, routed at SS | 1.0 GHz | engine +9.6 ps (rebuilt; +10.3 ps in the engine that the top of record uses); table -170.9 ps on req_valid[3] and -176.7 ps on 55 of its E2 and E3 returns; top +6.3 ps; flat timing -21.0 ps from E0's cfg_wdata_q[28] to scan_out[16], while the table's ports that miss their budgets meet flat by +117.7 ps and more | runs signoff-engine-12, signoff-table-18, signoff-tile-22, flat-final-10, engine-s16-1, signoff-engine-s16-2 |
-| hold at SS and FF | met | engine +10.0 ps at FF (rebuilt); table +9.2 ps; top +9.9 ps; flat timing +9.2 ps at FF | same runs, engine-s16-1, signoff-engine-s16-2 |
+| core clock, routed at SS | 1.0 GHz | engine +9.6 ps (rebuilt; +10.3 ps in the engine that the top of record uses); table -170.9 ps on req_valid[3] and -176.7 ps on 55 of its E2 and E3 returns (the rebuilt table +3.1 ps after its ECO round, on its own extraction, not signed off); top +6.3 ps; flat timing -21.0 ps from E0's cfg_wdata_q[28] to scan_out[16], while the table's ports that miss their budgets meet flat by +117.7 ps and more | runs signoff-engine-12, signoff-table-18, signoff-tile-22, flat-final-10, engine-s16-1, signoff-engine-s16-2, table-s16-2 |
+| hold at SS and FF | met | engine +10.0 ps at FF (rebuilt); table +9.2 ps (rebuilt +10.0 ps after its ECO round); top +9.9 ps; flat timing +9.2 ps at FF | same runs, engine-s16-1, signoff-engine-s16-2, table-s16-2 |
 | ingress throughput | 256 Gb/s | 256 Gb/s, 64 cycles a 2,048-byte packet | testbench run workload |
 | cells | about 118,000 | 117,809 synthesized (4 x 25,069 + 11,058 + 6,475) | synth rows (04df078) |
 | OFFSETS | 12 to 20, 16 planned | 16 | "Trial synthesis" |
 | utilization per partition | 53%, counted as met from 50% | engine 55.60% routed, rebuilt (open row; 56.54% before), table 41.06% (planned 39.8%, open row); the flow's table by bit slice 48.19% at global route | check-targets-engine-5, check-targets-table-5 on the final databases, table-slices-3, engine-s16-1, signoff-engine-s16-2 |
 | plain channels | at most 12 um | 11.664 um side by side (11.64 um between the table and E0, moved onto the tracks), 10.8 um stacked; widest free space 11.66 um | check-targets-tile-9 |
-| SLVT share | at most 25% of cells | engine 5.72% rebuilt (5.50% before), table 9.48%, top 7.95% routed | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, engine-s16-1, signoff-engine-s16-2 |
-| hold buffers | under 10% of cell area | engine 6.93% rebuilt (9.79% before), table 5.25%, top 9.93% routed; 9.28% over the whole tile; an engine trial with its chains stitched gate by gate 6.34% at global route | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, enghold-route-1, engine-s16-1, signoff-engine-s16-2 |
-| SRAM clock lead at FF | at least 45 ps | engine 49.2 and 53.7 ps, rebuilt; table 65.1 to 86.7 ps (120.0 to 144.7 ps at SS) | engine-sizing-2, table-hold-loads-1, engine-s16-1, signoff-engine-s16-2 |
+| SLVT share | at most 25% of cells | engine 5.72% rebuilt (5.50% before), table 9.48% (9.97% rebuilt, after its ECO round), top 7.95% routed | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, engine-s16-1, signoff-engine-s16-2, table-s16-2 |
+| hold buffers | under 10% of cell area | engine 6.93% rebuilt (9.79% before), table 5.25% (3.72% rebuilt, after its ECO round), top 9.93% routed; 9.28% over the whole tile; an engine trial with its chains stitched gate by gate 6.34% at global route | check-targets-engine-5, check-targets-table-5, check-targets-tile-9, enghold-route-1, engine-s16-1, signoff-engine-s16-2, table-s16-2 |
+| SRAM clock lead at FF | at least 45 ps | engine 49.2 and 53.7 ps, rebuilt; table 65.1 to 86.7 ps (120.0 to 144.7 ps at SS; 59.7 to 85.2 ps rebuilt) | engine-sizing-2, table-hold-loads-1, engine-s16-1, signoff-engine-s16-2, table-s16-2 |
 | partition insertion delay | table matched to engine | flops 355.4 ps in the engine and 351.6 ps in the table at SS, 184.8 and 192.5 ps at FF, mean on their extracted routes: 3.8 and 7.7 ps apart, inside the taps' 20 ps | engine-sizing-2, table-hold-loads-1 |
 | H-tree tap arrivals | within 20 ps | 11.8 ps at SS and 26.3 ps at FF on the routed top (open): E0 earliest at FF (121.4 ps against E2's 147.7 ps); 14.7 and 27.9 ps in flat timing with the partitions' own parasitics | check-targets-tile-9, htree-report-2, flat-probe-3 |
 | insertion delay, flop skew | 600 ps, 100 ps | latest flop 635.8 ps at SS, skew 140.8 ps at SS and 125.9 ps at FF (open), of which 70.8 ps at SS comes from the partitions' own trees; with matched branches 555.2 ps and 94.1 and 66.7 ps on a trial's global route (estimate) | check-targets-tile-9, flat-final-10, clock-budget-1, topclk-7 |
 | scan chains | at most 400 flops, one clock | engine 10 x 354, table 8 x 314, top 7 x 370 + 1 x 90 | "Scan chain stitching" |
 | global route overflow | none | engine 0, table 0, top 0 | engine-sizing-1, table-sizing-1, tile-keepout-2 |
-| detailed route markers | none | engine 0, rebuilt (2 at one SRAM pin before), table 0 after its ECO round, top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2, engine-s16-1, signoff-engine-s16-2 |
+| detailed route markers | none | engine 0, rebuilt (2 at one SRAM pin before), table of record 0 after its ECO round, the rebuilt table 6 M4 shorts at SRAM pin edges after its ECO round (open), top 0 after its markers stage | engine-sizing-2, table-hold-loads-1, tile-keepout-2, engine-s16-1, signoff-engine-s16-2, table-s16-2, table-markers-1 to table-markers-4 |
 | static IR drop | 0.5% in a partition, 2.0% at the top, 2.5% in all | engine 0.27% on VDD and 0.31% on VSS, rebuilt; table 0.46% and 0.58% at its clock buffers (open); top by `make check-ir-tile` on the routed top with its own cells: VDD 1.81% at E1, 2.07% with E1's own drop, VSS 2.94% at the top's cells in the stacked channel, where the grid stage removed 13 ground vias (open; 1.81% in a probe with the M6 straps 1.08 um higher, which the flow now sets), 1.86% in all through the table; sign-off's own figure 4.62% and 5.27% (`tool:`) (estimate) | engine-ir-1, table-ir-1, ir-tile-12, ir-grid-m6up, retry-1, engine-s16-1, signoff-engine-s16-2 |
 | line and branch coverage | 90% at every level | 100% and 100% at every level | coverage-freeze |
-| notch | a quarter of the box, within half a point | 21.3% on the routed top (212.54 x 146.88 um, open); 25.01% from the flow's floorplan stage (212.54 x 170.64 um of 435.89 x 332.64 um, not built) | tile-keepout-2, tile-fp-notch-1 |
-| skew between the clock pins | `clk` to `s_axil_aclk` within 50 ps either way, hold met | the routed top was signed off at 0 ps (open); the flow's constraints carry 50 ps each way, and the synthesized top's 126 crossing endpoints keep over 600 ps of setup with it (estimate, not built) | signoff-tile-22, cross-skew-1 |
-| die area | box at most 128,000 um2 | 146,877 um2 (435.89 x 336.96 um, open); 144,994 um2 from the flow's floorplan stage with the notch a quarter of the box (not built) | tile-keepout-2, tile-fp-notch-1 |
+| notch | a quarter of the box, within half a point | 21.3% on the routed top (212.54 x 146.88 um, open); 25.01% from the flow (212.54 x 170.64 um of 435.89 x 332.64 um), which the floorplan check reads on a top repaired at global route, not routed | tile-keepout-2, tile-fp-notch-1, floorplan-tile-s17-2 |
+| skew between the clock pins | `clk` to `s_axil_aclk` within 50 ps either way, hold met | the routed top was signed off at 0 ps (open); the flow's constraints carry 50 ps each way, and the synthesized top's 126 crossing endpoints keep over 600 ps of setup with it (estimate); a top repaired at global route with them, not routed | signoff-tile-22, cross-skew-1, tile-s17-2 |
+| die area | box at most 128,000 um2 | 146,877 um2 (435.89 x 336.96 um, open); 144,994 um2 with the notch a quarter of the box, on a top repaired at global route, not routed | tile-keepout-2, tile-fp-notch-1, tile-s17-2 |
 | sign-off | SIGNOFF PASS at every level | engine OPEN with 27 checks passing, rebuilt (slew open), table OPEN with 23, top OPEN with 23 | signoff-engine-12, signoff-table-18, signoff-tile-22, engine-s16-1, signoff-engine-s16-2 |
 
 Figures that rest on placement parasitics or on the SRAMs' typical-only
@@ -124,11 +100,17 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
 
 - the notch and the skew between the clock pins: the top of record has a
   notch of 21.3% of its box and was signed off with no skew between `clk`
-  and `s_axil_aclk`; the flow now gives a notch of 25.01% and times the
-  crossing with 50 ps each way, but no top has been built on it (runs
-  tile-fp-notch-1, tile-htree-notch-1 and cross-skew-1). The new outline
-  raises the table, so the H-tree's branches to E3 and the table need
-  stages of 139 um, less even than the others;
+  and `s_axil_aclk`; the flow gives a notch of 25.01% and times the
+  crossing with 50 ps each way, and a top built on it with the partitions'
+  final views was repaired at global route but not routed (runs
+  tile-s17-1 and tile-s17-2). On the final views the partitions block M1
+  to M5, so its global route needed 33 overflow iterations, and its
+  repair stage's last report reads -97.0 ps of setup and -121.1 ps of
+  hold with the collector slots' clock timed without its route to one
+  leaf pad;
+- the rebuilt table's 6 M4 shorts at SRAM pin edges (run table-s16-2),
+  which four forms of a stage that routes their nets again did not clear
+  (runs table-markers-1 to table-markers-4);
 - static IR drop at the top: `make check-ir-tile` passes VDD at 2.07% in
   all and fails VSS at 2.94% in the stacked channel between the table and
   E3, where the grid stage removed 13 M5 to M6 ground vias beside the
@@ -140,22 +122,24 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
   where the floorplan meant them to run on M5 over the SRAMs, behind
   buffers that placement put in those channels (run signoff-table-18),
   because the global router took every M5 track over the SRAMs (fixed in
-  the flow, met at global route in run table-slices-3, not yet routed);
-- the table's input req_valid[3] (-170.9 ps), behind two delay cells that
-  the ECO round added on nets without parasitics (its hold repair now
-  waits for a second round, not yet run) and a capture clock 78 ps before
-  the budget's reference register;
+  the flow; the rebuilt table meets setup at +3.1 ps after its ECO round,
+  run table-s16-2, not signed off);
+- the table of record's input req_valid[3] (-170.9 ps), behind two delay
+  cells that its ECO round added on nets without parasitics, and a capture
+  clock 78 ps before the budget's reference register; the rebuilt table's
+  second round did its hold repair on the routed port buffers (run
+  table-s16-2);
 - the clock at the top: the latest flop, the flop skew across the tile,
   the taps at FF, the clock-pin slew at TT and the port skew;
-- slew: 90 pins of the engine, some on nets that its ECO route took far
-  round, 39 of the table's and 2 of the top's; five of the engine's clock
-  pins on one long leaf net at TT;
-- the M4.S.2 markers at the SRAM pins, whose causes are found and fixed in
-  the flow ("M4.S.2 at the SRAM pins": 0 at every level on cases), until
-  the partitions are built on the fix;
-- the engine's utilization, 55.39% on a trial route with its chains stitched
-  gate by gate, which needs 142.56 um of height for 53% ("Engine hold cells
-  and the chain order");
+- slew: 60 pins of the rebuilt engine at SS (90 in the engine of record),
+  39 of the table's and 2 of the top's; five of the engine's clock pins
+  on one long leaf net at TT;
+- the table of record's M4.S.2 markers at the SRAM pins, whose causes are
+  fixed in the flow ("M4.S.2 at the SRAM pins"); the rebuilt engine, built
+  on the fix, passes the deck (run signoff-engine-s16-2), and the rebuilt
+  table has not been signed off;
+- the engine's utilization, 55.60% in the rebuilt engine, which needs
+  142.56 um of height for 53% ("Engine hold cells and the chain order");
 - flat timing (-21.0 ps from E0 to scan_out[16]), the four collector clock
   gates that the top's tree stage takes into the channel between the table
   and E0, and the hand-off models' scan ports through the partitions (run
@@ -163,6 +147,12 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
 
 `runs/runs.csv` lists every run, and the records in `runs/` explain the
 ones that decided something.
+
+The new outline retires no ECO or metal-change script: every ECO that a
+level needs is a stage of the flow (the partitions' ECO rounds, the top's
+ECO round and its markers stage). The table's markers stage
+(`flow/pd/markers.tcl`, `make markers-table`) stands outside the build,
+since it has not yet cleared the markers that it is for.
 
 ## Pictures
 
@@ -178,7 +168,8 @@ is given as `PICTURE_RUN_pse_engine`, `PICTURE_RUN_pse_table` and
 | [table return nets by engine](runs/img/pse_table_returns.png) | table-hold-loads-2 |
 | [table congestion](runs/img/pse_table_congestion.png) | table-hold-loads-2 |
 | [top H-tree and stations](runs/img/pse_tile_clock.png) | tile-keepout-2 |
-| [top congestion](runs/img/pse_tile_congestion.png) | tile-keepout-2 |
+| [top placement on the new outline](runs/img/pse_tile_place.png) | tile-s17-1 |
+| [top congestion on the new outline](runs/img/pse_tile_congestion.png) | tile-s17-1 |
 
 ## Hand-off
 
