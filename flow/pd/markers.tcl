@@ -6,7 +6,9 @@ source flow/pd/setup.tcl
 # the macro's own VDD strap (run table-s16-1). Here every net of the round's markers loses its wires, and the
 # nets are routed again around the wires already in place, with the same M5 keep-outs over the SRAM pin columns
 # as every route session. With no marker the database passes through unchanged. The result is 5_3_markers.odb,
-# which a finish stage reads with FINISH_STAGE_<level> = 5_3_markers; none does yet.
+# which a finish stage reads with FINISH_STAGE_<level> = 5_3_markers; none does yet. On the table this form left
+# 19 markers and then stopped on a Tcl error after the route ('Ambiguous command name "b"'), not traced, without
+# writing its database (run table-markers-4).
 if {![info exists eco_route_end_iter]} {
   set eco_route_end_iter 64
 }

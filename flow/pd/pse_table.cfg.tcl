@@ -118,7 +118,8 @@ set eco_defer_hold 1
 # macro and dropped vias into its M4 obstruction (runs table-markers-1 and table-markers-2), which alone left them
 # there (run table-markers-3).
 set markers_sram_cut_keepout 1
-# Each net within 3 um of a marked net's M5 run over an SRAM is routed again with it (run table-markers-4).
+# Each net within 3 um of a marked net's M5 run over an SRAM is routed again with it, which left 19 markers (run
+# table-markers-4).
 set markers_neighbour_reach 3.0
 
 # ROUTING

@@ -152,7 +152,9 @@ The new outline retires no ECO or metal-change script: every ECO that a
 level needs is a stage of the flow (the partitions' ECO rounds, the top's
 ECO round and its markers stage). The table's markers stage
 (`flow/pd/markers.tcl`, `make markers-table`) stands outside the build,
-since it has not yet cleared the markers that it is for.
+since it has not cleared the markers that it is for: its last form left
+19 and then stopped on a Tcl error that was not traced (run
+table-markers-4).
 
 ## Pictures
 
