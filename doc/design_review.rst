@@ -51,8 +51,8 @@ rows 27 to 31 from the review of the notch share and the clock pin skew.
        the core still holds the old answer and returns it for the next read.
      - serious
      - The core reset state reaches ``pse_axil`` as a timed path. Its ready
-       signals are low during a core reset and an accepted transaction ends
-       with SLVERR. The exchange is a level request and acknowledge that
+       signals are low during a core reset and a transaction without its
+       response ends with SLVERR. The exchange is a level request and acknowledge that
        either side can recover, and both reset lengths are stated.
      - reset runs (each reset alone in each cycle of a read, a write and a
        read-back, at the minimum length, with an access in the first cycle

@@ -350,8 +350,9 @@ The processor must:
 3. Reset the AXI4-Lite master together with ``s_axil_aresetn``.
 
 From ``rst_n`` falling, the stream ports go quiet within 8 ``clk`` cycles
-and the AXI4-Lite ready signals are low within 16. An accepted AXI4-Lite
-transaction then ends with SLVERR. ``s_axil_aresetn`` alone clears the
+and the AXI4-Lite ready signals are low within 16. Which open AXI4-Lite
+transaction ends with SLVERR, and how soon, is stated once in
+*Dolly-PSE interface*, Resets. ``s_axil_aresetn`` alone clears the
 slave within 5 ``s_axil_aclk`` cycles. After either reset the slave takes
 no new access until the core has dropped any access in progress.
 

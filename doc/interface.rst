@@ -253,7 +253,10 @@ one that was not served last goes first. At the first such tie after
 ``s_axil_aresetn`` the write goes first, and a core reset leaves the order
 as it was. ``bvalid`` or ``rvalid`` rises when the core has done the
 access, within 16 ``clk`` cycles of the transaction being accepted. A write
-to a command register is answered after the command is done.
+to a command register is answered after the command is done. Outside the
+resets, a waiting transaction is accepted within 8 ``clk`` cycles of the
+previous response being taken, or of its starting to wait if that is
+later.
 
 Resets
 ------
@@ -311,8 +314,10 @@ the length. A stream of packets of one length keeps line rate from 760
 bytes, wherever the groups of the walk lie. Below that the rate is one
 packet every about 24 cycles, given by the walk.
 
-An engine receives every fourth packet, so at line rate it has the beats
-of four packets for each packet of its own. A mix of lengths keeps line
-rate only while these beats cover, on average, the cycles that the engine
-needs for its packets. Otherwise both buffers of the engine fill and
-``s_axis_tready`` falls at packet starts.
+An engine receives every fourth packet and works on one packet at a time,
+so at line rate it has the beats of four packets for each packet of its
+own. A mix of lengths keeps line rate when the need of each packet is
+within the beats of that packet and the next three. A mix that covers the
+need only on average can lose cycles where long packets come to one engine
+in a run: both buffers of that engine fill and ``s_axis_tready`` falls at
+packet starts.

@@ -139,5 +139,5 @@ acknowledge, timed as synchronous paths between the two clocks:
 * ``pse_axil`` completes the AXI4-Lite response when ``ack`` rises, and
   then lowers ``req``.
 * The core reset state reaches ``pse_axil`` as a timed path. While it is
-  high, ``pse_axil`` keeps its ready signals low, ends an accepted
-  transaction with SLVERR and lowers ``req``.
+  high, ``pse_axil`` keeps its ready signals low, ends a transaction that
+  has not had its response with SLVERR and lowers ``req``.

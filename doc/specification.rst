@@ -150,11 +150,15 @@ every 24 cycles.
 A mix of lengths is bound by the engine that receives the long packets.
 An engine needs about ceil(L / ``OFFSETS``) + 23 cycles for a packet of L
 bytes (at least 95). At line rate it has the beats of four packets for
-each of its own, and these must cover its need on average, or both of its
-buffers fill and ``s_axis_tready`` falls at packet starts. A 2,048-byte
-packet followed by three of 760 bytes, repeated, gives the engine that
-takes the long packets 136 cycles for each of them. That is enough at 20
-offsets (126 cycles) but not at 16 (151 cycles).
+each of its own. It works on one packet at a time and frees a buffer only
+when that packet's result leaves, so its two buffers absorb only a short
+shortfall. A mix keeps line rate when the need of each packet is within
+the beats of that packet and the next three. A mix that covers the need
+only on average can lose cycles where long packets come to one engine in a
+run, since both of its buffers fill and ``s_axis_tready`` falls at packet
+starts. A 2,048-byte packet followed by three of 760 bytes, repeated,
+gives the engine that takes the long packets 136 cycles for each of them.
+That is enough at 20 offsets (126 cycles) but not at 16 (151 cycles).
 
 The longest walk also sets the software rule for rewriting an unlinked
 group (*Dolly-PSE interface*, Registers). A walk that read a parent group
@@ -219,9 +223,9 @@ reset, so that the reset reaches the flops behind a closed gate.
 A core reset reaches the partitions after four ``clk`` cycles (two
 synchronizer stages, the top's distribution register and the partition's
 entry register). It reaches ``pse_axil`` as a timed path, which then ends
-an accepted transaction with SLVERR and lowers its request within about
-ten ``clk`` cycles of ``rst_n`` falling. The minimum of 32 cycles
-(*Dolly-PSE interface*, Resets) covers this with margin. The configuration
+a transaction that has not had its response with SLVERR and lowers its
+request, within the bound that *Dolly-PSE interface* (Resets) states. The
+minimum of 32 cycles stated there covers this with margin. The configuration
 reset needs three ``s_axil_aclk`` cycles to reach the slave, against the 8
 cycles stated there.
 
