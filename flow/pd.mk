@@ -172,9 +172,8 @@ $(PD_LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_rout
 	grep '^eco ' $(PD_LOG)
 
 # MARKERS
-# The nets of the markers that the ECO round leaves are routed again alone. The stage stands outside the build:
-# on the table it has not yet cleared the shorts that it is for (runs table-markers-1 to table-markers-4), and no
-# finish stage reads it.
+# The nets of the markers that the ECO round leaves are routed again alone, with new global routes. The table's
+# finish stage reads it; the engine's ECO round leaves no marker.
 $(PD_LEVELS:%=$(BUILD)/%/5_3_markers.odb): LEVEL = $*
 $(PD_LEVELS:%=$(BUILD)/%/5_3_markers.odb): $(BUILD)/%/5_3_markers.odb: $(BUILD)/%/5_2_eco.odb flow/pd/markers.tcl \
   flow/pd/sram_access.tcl flow/pd/%.cfg.tcl $(PD_COMMON)
@@ -182,9 +181,10 @@ $(PD_LEVELS:%=$(BUILD)/%/5_3_markers.odb): $(BUILD)/%/5_3_markers.odb: $(BUILD)/
 	grep '^markers' $(PD_LOG)
 
 # FINISH
-# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS, from the ECO round of each level.
+# Fill, the final database with its DEF, netlist, abstract and SPEF, then the GDS, from the engine's ECO round and
+# the table's markers stage.
 FINISH_STAGE_pse_engine = 5_2_eco
-FINISH_STAGE_pse_table = 5_2_eco
+FINISH_STAGE_pse_table = 5_3_markers
 $(BUILD)/pse_engine/6_final.odb: $(BUILD)/pse_engine/$(FINISH_STAGE_pse_engine).odb
 $(BUILD)/pse_table/6_final.odb: $(BUILD)/pse_table/$(FINISH_STAGE_pse_table).odb
 $(PD_LEVELS:%=$(BUILD)/%/6_final.odb): LEVEL = $*

@@ -114,13 +114,9 @@ set eco_rounds 2
 set eco_defer_hold 1
 
 # MARKERS
-# The markers stage lays a V4 obstruction over every SRAM, where three nets of the ECO round ran on M5 over a
-# macro and dropped vias into its M4 obstruction (runs table-markers-1 and table-markers-2), which alone left them
-# there (run table-markers-3).
-set markers_sram_cut_keepout 1
-# Each net within 3 um of a marked net's M5 run over an SRAM is routed again with it, which left 19 markers (run
-# table-markers-4).
-set markers_neighbour_reach 3.0
+# The markers stage's global route of the marked nets keeps M5 free of their guides over 3 um inside each SRAM's
+# pin edge, about five gcells.
+set markers_sram_edge_band 3.0
 
 # ROUTING
 # The repair at global route buffers the write data that crosses between banks in the north strip, where there are
