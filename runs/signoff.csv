@@ -17,18 +17,18 @@ pse_engine,wire_length_um,315068
 pse_table,bench_cycles,53868
 pse_table,bench_cycles_per_packet,64
 pse_table,bench_ingress_gbps,256
-pse_table,cell_area_um2,2356.24
-pse_table,core_area_um2,33382.4
-pse_table,die_area_um2,34182.1
+pse_table,cell_area_um2,2130.62
+pse_table,core_area_um2,28041.2
+pse_table,die_area_um2,28784.9
 pse_table,excepted_endpoints,0
 pse_table,exceptions,1
-pse_table,hold_slack_ns,0.009172
+pse_table,hold_slack_ns,0.01
 pse_table,period_ns,1
-pse_table,power_mw,35.8453
-pse_table,setup_slack_ns,-0.176743
+pse_table,power_mw,35.8296
+pse_table,setup_slack_ns,0.002887
 pse_table,synth_cells,11050
 pse_table,timed_endpoints,14462
-pse_table,wire_length_um,524494
+pse_table,wire_length_um,367188
 pse_tile,bench_cycles,53868
 pse_tile,bench_cycles_per_packet,64
 pse_tile,bench_ingress_gbps,256

@@ -144,8 +144,49 @@ crossing's hold at FF with the 60 ps of hold uncertainty at +5.0 ps from
 ``clk`` to ``s_axil_aclk`` (41 endpoints) and +11.9 ps the other way (87
 endpoints), and its setup at +93.0 ps or more at SS.
 
-The detailed route was stopped in its first pass (30%, 19,341 markers
-after about 25 minutes beside the table's markers stage), since with the
-ECO round and sign-off still to run the top could not be finished in the
-session. No top on the new outline has been routed or signed off, so the
-crossing has not been timed with the 50 ps on a routed top.
+Detailed route on the new outline
+---------------------------------
+
+The repaired database of tile-s17-2 was routed with the route stage of the
+flow at 12 threads (run tile-s18-route-1). The markers fell slowly, and
+from the third pass each pass took 13 to 18 minutes with about four cores
+busy, so the run was stopped in its sixth pass; the top of record went from
+9,855 markers to none in 16 passes (run tile-route-11).
+
+=====  =======  ===========
+pass   markers  minutes
+=====  =======  ===========
+0      22,951   13
+1      13,176   14
+2      11,599   7
+3      8,530    17
+4      7,580    17
+5      6,964    18
+=====  =======  ===========
+
+The same database routed again to the end of its second pass, for the
+marker report (run tile-s18-route-2), puts 12,975 of its 13,176 markers
+in the top's own area. The stacked channel between the table and E2 and
+E3 holds 5,906 of them, 3,672 in x = 120 to 140 um under E3's west end,
+where E2's and E3's result, configuration and scan pins face each other
+across the gap between the two engines and E3's stations begin. The
+channel between the table and E0, with the south strip below E0's west
+edge, holds 3,283. M2 to M4 carry 9,900 of them, mostly end-of-line
+keep-outs and shorts, which points at pin access among dense cells rather
+than at the tracks over the partitions.
+
+Probes on the tree stage's and the repair stage's databases (runs
+channels-s18-1 and hold-src-s18-1, scratch scripts) count the cells in
+those channels. Under E3 the channel's 1,022 um2 hold 290.1 um2 of cells
+after the tree stage, mostly E3's 654 station flops, and 357.1 um2 after
+the repair, which put 638 of its 2,744 hold cells there. Of those, 626 end
+on station flops, and the chains start at the partitions' outputs into
+E3's stations: the table's ``rsp_data`` (259), E3's ``res_data`` (242)
+and E3's lookup requests (44). These are the hold floors that the budgets
+row of the pending list names at E3's return station, now met by hold
+cells in the densest part of the channel. The next layout pass should
+meet them at their cause, in the stations' clock or the partitions'
+output budgets, before it routes the top again.
+
+No top on the new outline has been routed or signed off, so the crossing
+has not been timed with the 50 ps on a routed top.
