@@ -188,5 +188,24 @@ cells in the densest part of the channel. The next layout pass should
 meet them at their cause, in the stations' clock or the partitions'
 output budgets, before it routes the top again.
 
+The top was then built again, stage by stage from the floorplan to the
+repair, on the table's views of table-s18-1 (run tile-s18-1). Floorplan,
+placement and tree stage came out as in tile-s17-1; the global route
+needed 34 extra iterations; the repair added 2,036 hold buffers and ended
+its rounds at -518.5 ps of setup and +7.6 ps of hold, and the same failed
+restore of ``clk_htree_north_2`` leaves its last report at -69.5 ps and
+-111.3 ps. It was not routed.
+
+A probe on that global route (run station-hold-s18-1, a scratch script)
+times hold into the 654 station flops under E3 before the repair: 76 miss
+at FF, the worst by 29.3 ps from E3's ``lkp_req_valid``. E3's clock pin is
+reached at 98.7 ps and the output leaves 205.8 ps later, at 304.5 ps,
+while the station's clock arrives at 323.4 ps, behind the north leaf's
+nine BUFx4 pads. The tree stage aims the north leaf 29.8 ps after the
+other leaves at SS (545.8 against 516.0 ps), for the M5 estimate on its
+way from the H-tree. That offset, and pads that scale with the corner
+unlike the partitions' own trees, make the stations under E3 capture late
+at FF, and the hold repair fills the channel there.
+
 No top on the new outline has been routed or signed off, so the crossing
 has not been timed with the 50 ps on a routed top.

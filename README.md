@@ -111,9 +111,11 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
   (run tile-s18-route-2), where the repair put 638 hold cells among E3's
   654 station flops, on the paths from the table's and E3's outputs into
   those stations (runs channels-s18-1 and hold-src-s18-1);
-- the top on the new outline has not been built on the table's views of
-  run table-s18-1, which differ from those it was repaired on by about
-  0.5 ps in their arcs;
+- the top built again on the table's views of run table-s18-1 reaches
+  the same state at its repair (run tile-s18-1); a probe on its global
+  route finds E3's stations clocked late at FF behind the north leaf's
+  pads, which the tree stage aims 29.8 ps after the other leaves (run
+  station-hold-s18-1), so the repair's hold cells crowd that channel;
 - static IR drop at the top: `make check-ir-tile` passes VDD at 2.07% in
   all and fails VSS at 2.94% in the stacked channel between the table and
   E3, where the grid stage removed 13 M5 to M6 ground vias beside the
