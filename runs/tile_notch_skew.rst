@@ -209,3 +209,49 @@ at FF, and the hold repair fills the channel there.
 
 No top on the new outline has been routed or signed off, so the crossing
 has not been timed with the 50 ps on a routed top.
+
+Collector slots and the leaves' target
+--------------------------------------
+
+Probes on tile-s18-1's global route, one corner loaded at a time (runs
+leaf-arrivals-s19-1, hold-shift-s19-1 and slot-clock-s19-1, scratch
+scripts), split its hold misses by cause. The largest were not at the
+stations: the collector's slot registers of E2 (both slots) and of E3's
+second slot lay strung over up to 213 x 193 um between their engine's
+pins and the collector, behind clock gates that stood in the stacked
+channel with no pads, and at FF their clock came 938.5 ps after the edge
+with 880 ps of slew, which left hold from E2's results 583.6 ps short.
+Apart from those, the global route read the taps 14 ps earlier than the
+H-tree estimate and the leaves 13 to 33 ps later than the M5 estimate,
+so that the top's registers stood about 40 ps after the partitions' flop
+mean; every path from the top's registers into the partitions kept at
+least 97.7 ps of hold at FF.
+
+The flow now gathers a slot whose registers span more than 100 um, with
+its gate, in the band under the table beside the collector after global
+placement, and aims every leaf, gate and the configuration clock 40 ps
+before the partitions' flop mean. A build with both changes from
+tile-s18-1's floorplan (run tile-s19-1) gave every slot gate 9 pads and
+its registers a spread of 1.6 to 3.9 ps at the tree stage. Its global route
+ended with no overflow and hold at -106.1 ps instead of -183.5 ps, but it
+took 2 hours 18 minutes instead of 1 hour 12 minutes, for 8% more wire.
+The repair's first round then needed 1,243 hold buffers instead of 1,998
+and ended at -163.8 ps of setup instead of -518.5 ps and -1.0 ps of hold
+instead of -11.5 ps. Its second round stopped inside the incremental
+global route on GRT-0228, an edge whose usage read 65535, and wrote no
+database, so this build was not routed either.
+
+Two trials raised the stacked channel while keeping the box and the notch
+(the table then sits lower and the band under it is shallower). At 12.96
+um (run tile-s19-b-1) the global route had not cleared its overflow after
+74 extra iterations and was stopped. At 15.12 um (run tile-s19-c-1) the
+H-tree stage found no sites for the table's branch to its lowered tap.
+Neither change is in the flow.
+
+A count of the cells in the stacked channel on tile-s19-1's tree stage
+(run channels-s19-1, a scratch script) finds 636 BUFx12 and BUFx12f
+long-wire repeaters of the placement's repair there, 162 of its 498 um2 of
+cells, on E2's packet and result buses and on chains of nets that cross
+the table; between x = 95 and 140 um, where E2's east end and E3's west
+end meet, they are 94 of 208 um2. Those repeaters, not
+the hold cells, are now the largest share of that channel.

@@ -75,6 +75,12 @@ set place_density 0.55
 # stations in the stacked channel (5,597 of its 10,510 markers). With the
 # channel's rows restored, 0.45 keeps the same cells over the same length.
 set station_density 0.45
+# A collector slot whose registers the global placer spreads over more than
+# this many um (half perimeter) is gathered beside the collector. The near
+# engines' slots span about 33 um and the far ones' up to 406 um on the
+# placed top (run slot-clock-s19-1), 291 to 335 um on the global placement
+# (run tile-s19-1).
+set slot_reach 100
 # The two largest buffers are kept out of signal repair. repair_design put
 # 178 BUFx16f on the packet bus in one 34 x 16 um square of the south strip,
 # where the detailed route left 4,400 markers. Clock trees name their
@@ -143,6 +149,15 @@ set leaf_reach 50
 set leaf_pad_buffer BUFx4_ASAP7_75t_L
 set leaf_fine_buffer BUFx2_ASAP7_75t_L ;# about 8 ps faster than a BUFx4 pad at SS
 set leaf_pad_delay 25
+# The top's registers are aimed this many ps off the partitions' flop mean at
+# SS. At global route the taps read 14 ps earlier than the H-tree estimate and
+# the leaves 13 to 33 ps later than the M5 estimate (north 10 ps earlier), so
+# the top's registers stood about 40 ps after the partitions' flop mean and
+# 45 to 67 ps after the engines' flops, and hold from the partitions into
+# them failed at 341 endpoints at FF before repair (runs leaf-arrivals-s19-1 and hold-shift-s19-1 on the
+# global route of tile-s18-1). Paths from the top's registers into the
+# partitions kept at least 97.7 ps of hold at FF there.
+set leaf_target_offset -40.0
 
 # REPAIR AFTER THE TREE
 set setup_margin 5

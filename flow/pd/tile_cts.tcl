@@ -197,7 +197,8 @@ estimate_parasitics -placement
 # estimate of the leaves reads the H-tree's wide wires slow, by 56 ps on
 # the partitions' flop mean (run topclk-1). A leaf whose source hangs on an
 # H-tree branch is aimed later by what the M5 estimate adds on its way to
-# the leaf buffer.
+# the leaf buffer. Leaves, gates and the configuration clock are then all
+# moved by leaf_target_offset, for the estimates' error at global route.
 proc source_arrivals {areas} {
   set arrivals {}
   foreach area $areas {
@@ -216,7 +217,8 @@ if {[llength $partition_arrivals] == 0} {
     lappend partition_arrivals [get_property [get_pins $name/clk] arrival_max_rise]
   }
 }
-set leaf_target [mean $partition_arrivals]
+set partition_mean [mean $partition_arrivals]
+set leaf_target [expr {$partition_mean + $leaf_target_offset}]
 set htree_sources [source_arrivals $leaf_areas]
 set_wire_rc -clock -layer $leaf_estimate_layer
 estimate_parasitics -placement
@@ -235,7 +237,7 @@ foreach area $leaf_areas {
   set arrivals [leaf_arrivals $area]
   puts [format "leaf %s: %d pads, %d registers, mean %.1f min %.1f max %.1f ps for a target of %.1f ps (partition flop mean %.1f ps)" \
     $area $pads [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] [dict get $leaf_targets $area] $leaf_target]
+    [tcl::mathfunc::max {*}$arrivals] [dict get $leaf_targets $area] $partition_mean]
 }
 
 # GATED BRANCHES
@@ -261,8 +263,8 @@ set config_registers [all_registers -clock s_axil_aclk -edge_triggered]
 set config_sinks [lmap cell $config_registers {get_full_name $cell}]
 set config_root [lindex [[[$block findBTerm s_axil_aclk] getNet] getITerms] 0]
 set pads [pad_to_target $config_root $config_sinks $leaf_target config_pad]
-puts [format "config delay: %d pads, s_axil_aclk mean %.1f ps for a partition flop mean of %.1f ps" $pads \
-  [mean [register_arrivals s_axil_aclk arrival_max_rise]] $leaf_target]
+puts [format "config delay: %d pads, s_axil_aclk mean %.1f ps for a target of %.1f ps (partition flop mean %.1f ps)" $pads \
+  [mean [register_arrivals s_axil_aclk arrival_max_rise]] $leaf_target $partition_mean]
 
 join_fences
 detailed_placement -max_displacement {1000 400}

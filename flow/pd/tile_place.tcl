@@ -234,6 +234,55 @@ buffer_ports
 # after legalization, so repair waits for the legal placement.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+# COLLECTOR SLOTS
+# A slot register takes its engine's result and feeds the collector's output
+# stage by the south edge. The placer strings the registers of a far engine's
+# slot along that way, so that 64 of them spread over up to 213 x 193 um
+# behind one clock gate, which it put at the engine's pins in the stacked
+# channel. At global route their clock came 938.5 ps after the edge at FF
+# with 880 ps of slew, and hold from E2's results into them missed by 583.6
+# ps (run slot-clock-s19-1). A slot whose registers span more than
+# slot_reach um goes, with its gate, into the band under the table beside
+# the collector, 1% to 9% full there (same run); the legalizer spreads them
+# from that point.
+proc gather_collector_slots {} {
+  global slot_reach core_margin south_strip_height table_instance
+  set block [ord::get_db_block]
+  set table [[$block findInst $table_instance] getBBox]
+  set target_x [expr {[$table xMax] - [ord::microns_to_dbu 20.0]}]
+  set target_y [expr {([$table yMin] + [ord::microns_to_dbu [expr {$core_margin + $south_strip_height}]]) / 2}]
+  set site [ord::microns_to_dbu 0.054]
+  set row [ord::microns_to_dbu 0.27]
+  set gathered 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![string match u_collect*g_slot* [$gate getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    set xs [lmap inst $sinks {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $sinks {lindex [$inst getLocation] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [ord::microns_to_dbu $slot_reach]} {
+      continue
+    }
+    set index 0
+    foreach inst [concat [list $gate] $sinks] {
+      $inst setLocation [expr {$target_x + ($index % 16 - 8) * 20 * $site}] [expr {$target_y + ($index / 16 % 8 - 4) * 2 * $row}]
+      incr index
+    }
+    puts [format "collector: %s and its %d registers, over %.1f um, gathered at (%.1f, %.1f)" [$gate getName] \
+      [llength $sinks] [ord::dbu_to_microns $span] [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
+    incr gathered
+  }
+  puts "collector: $gathered slots gathered"
+}
+gather_collector_slots
+
 # CHANNEL FENCES
 # The placer leaves a few hundred cells over the partitions and in the free
 # channels, where the legalizer would drop them into the nearest channel row.

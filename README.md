@@ -33,7 +33,10 @@ top on the new outline, with the rebuilt partitions' final views, has been
 built through its repair at global route (runs tile-s17-1 and
 tile-s17-2), and its detailed route did not converge: 6,964 markers after
 six passes, most of them in the channels beside E3's stations (runs
-tile-s18-route-1 and tile-s18-route-2). So both items stay open.
+tile-s18-route-1 and tile-s18-route-2). The next build, with the
+collector's far slots gathered and the top's registers aimed 40 ps
+earlier, stopped in its repair on a global-route error (run tile-s19-1).
+So both items stay open.
 
 The table was rebuilt by bit slice from a clean build folder beside the
 engine (runs table-s16-1 and table-s16-2): 208.224 x 138.24 um, 47.99%
@@ -116,6 +119,15 @@ Misses stand in `signoff/pending` with their figures. The main ones are:
   route finds E3's stations clocked late at FF behind the north leaf's
   pads, which the tree stage aims 29.8 ps after the other leaves (run
   station-hold-s18-1), so the repair's hold cells crowd that channel;
+- the flow now gathers the collector's slots of E2 and E3, whose registers
+  the placer strung over up to 213 x 193 um with their clock 938.5 ps
+  after the edge at FF (run slot-clock-s19-1), beside the collector, and
+  aims the top's registers 40 ps before the partitions' flop mean; built
+  so, the top's repair needed 1,243 hold buffers instead of 1,998 in its
+  first round (setup -163.8 ps, hold -1.0 ps), but its global route took 2
+  h 18 min and the second round stopped on GRT-0228 (run tile-s19-1); 636
+  long-wire repeaters are now the largest share of the stacked channel's
+  cells (run channels-s19-1);
 - static IR drop at the top: `make check-ir-tile` passes VDD at 2.07% in
   all and fails VSS at 2.94% in the stacked channel between the table and
   E3, where the grid stage removed 13 M5 to M6 ground vias beside the
