@@ -251,6 +251,30 @@ setting that takes a proof from elsewhere, so a proved survivor stays in
 the count. Its prover has 20 s of CPU for each mutant in mutants-tile-1 and
 left 5 and 21 undecided.
 
+ID value in the package
+-----------------------
+
+Both benches read the ID register, but they compared it with ``ID_VALUE``
+from ``pse_pkg``, the constant that the RTL drives. A wrong value in the
+package moved the design and the benches together, so every run passed with
+it. The benches now hold ``SPEC_ID``, the value of *Dolly-PSE interface*
+(Registers), as their own constant. ``tests/cases/mutants/pkg_id.patch``
+changes the package's value to ``0x5053_4500``.
+
+On a copy of the checkout with that patch, ``signoff run
+signoff/pse_tile.toml --only lock,design,bench`` failed 7 of its 16 bench
+items (bench-pkg-id-1), each on an ID read::
+
+    [230] check failed: read of 000 gave 00 50534500, expected 00 50534501
+    [1758] check failed: read presented at the end of the core reset gave 00 50534500
+
+and the four-state simulation failed on its register read (xcheck-pkg-id-1).
+On the unpatched checkout the same bench passed 16 of 16 and the four-state
+simulation passed. ``make ci`` now applies the patch and passes only when
+the four-state simulation fails with the wrong ID, so the test is seen to
+catch the fault at every run. The partitions' benches are the same bench
+and were not run on the patched copy.
+
 Open
 ----
 

@@ -43,6 +43,8 @@ mkdir -p build
 # MODEL AND FOUR-STATE RUN
 step model python3 -m unittest discover -s tests -p 'test_*.py'
 step xcheck bash scripts/xcheck.sh
+# A wrong ID value in the package must show at the ports (tests/cases/mutants/pkg_id.patch).
+step xcheck-pkg-id bash scripts/xcheck_mutant.sh tests/cases/mutants/pkg_id.patch "register read gave rvalid 1 rdata 50534500"
 
 # BENCH, COVERAGE AND MUTANTS
 for level in pse_tile pse_engine pse_table; do

@@ -18,6 +18,10 @@ module pse_tile_tb;
   localparam int RESULT_TIMEOUT = 20000;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  // ID register value from the Dolly-PSE interface, section Registers. It is
+  // written here and not taken from pse_pkg, so that a wrong value in the
+  // package shows at the ports instead of moving the bench with it.
+  localparam logic [31:0] SPEC_ID = 32'h5053_4501;
 
   // CLOCKS
   real period_ns = 1.0;
@@ -1034,7 +1038,7 @@ module pse_tile_tb;
     int word;
     word = int'(address[11:2]);
     if (word == ADDR_ID) begin
-      return ID_VALUE;
+      return SPEC_ID;
     end else if (word == ADDR_PARAM) begin
       return {20'h0, 4'(ENGINES), 8'(OFFSETS)};
     end else if (word >= ADDR_PATTERN_BASE && word < ADDR_PATTERN_BASE + 16) begin
@@ -1258,7 +1262,7 @@ module pse_tile_tb;
     logic [31:0] data;
     bit          aborted;
     read_wait(response, data, aborted);
-    if (aborted || response != OKAY || data != ID_VALUE) begin
+    if (aborted || response != OKAY || data != SPEC_ID) begin
       fail($sformatf("read presented at the end of the core reset gave %b %h", response, data));
     end
   endtask
@@ -2192,7 +2196,7 @@ module pse_tile_tb;
       both_resets();
       read_start(12'h000);
       read_wait(response, data, aborted);
-      if (aborted || response != OKAY || data != ID_VALUE) begin
+      if (aborted || response != OKAY || data != SPEC_ID) begin
         fail($sformatf("first read after both resets gave %b %h", response, data));
       end
       for (int w = 0; w < 16; w++) begin

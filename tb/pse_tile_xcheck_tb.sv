@@ -4,6 +4,10 @@ module pse_tile_xcheck_tb;
 
   import pse_pkg::*;
 
+  // ID register value from the Dolly-PSE interface, section Registers, written
+  // here and not taken from pse_pkg.
+  localparam logic [31:0] SPEC_ID = 32'h5053_4501;
+
   // CLOCKS
   logic clk = 1'b0;
   logic s_axil_aclk = 1'b0;
@@ -221,7 +225,7 @@ module pse_tile_xcheck_tb;
       @(posedge s_axil_aclk);
       count++;
     end
-    if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE) begin
+    if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== SPEC_ID) begin
       unknowns++;
       $display("register read gave rvalid %b rdata %h", s_axil_rvalid, s_axil_rdata);
     end

@@ -209,7 +209,9 @@ The test command is
 
     make ci
 
-which runs the model's unit tests, the four-state simulation, `signoff run
+which runs the model's unit tests, the four-state simulation, the same
+simulation on a copy of `rtl/` with a wrong ID value in the package, which
+must fail on the ID read (`scripts/xcheck_mutant.sh`), `signoff run
 --only lock,design,bench,coverage,mutants` at every level, synthesis, the
 engine through global placement with its gate on constraints, macros and
 supplies, both partitions through placement with their timing views, the
